@@ -1,0 +1,26 @@
+// SRAM simulation model
+
+// This model replaces the kit's behavioural view, whose write ORs the new
+// word into the old one. A write here stores the word, and a read returns
+// the word from before a write to the same row in the same cycle.
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -350,6 +350,19 @@ def test_offset_and_skewed_lanes_converge():
     assert len({d[3] for d in tail}) == 2
 
 
+@pytest.mark.parametrize("taps", (3, 5))
+def test_offset_and_skewed_lanes_converge_for_other_taps(taps):
+    skews = [0] * 16
+    skews[7] = 50
+    delays = [0] * 16
+    delays[2] = 40
+    step = 8
+    history = loop_case(model.sine_samples(1000, 0.1), skews, delays, 11, taps=taps, step=step)
+    for entry in history[-3:]:
+        assert abs(entry["delays"][2]) <= step
+        assert abs(entry["delays"][7] + skews[7]) <= 2 * step
+
+
 def test_lane_without_skew_stays_at_zero():
     history = loop_case(model.sine_samples(1000, 0.1), [0] * 16, [0] * 16, 3)
     for entry in history:

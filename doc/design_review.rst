@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below has its failing case, its
+severity, the fix that the specification (Roach-TSC specification) or the
+RTL carries, and the test or run that covers it. Bench runs are named by
+their plusargs, as the sign-off tool names them. Rows whose test is marked
+"not run yet" belong to stages that have not been built.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With d = +20 on lane 3, e = f - 16r and a rising slope give an
+       accumulator near -256, and an update against that sign adds a step
+       every pass until d clamps at 511.
+     - The sign of d (positive delays the output), of e and of the update
+       (d moves with the sign of its accumulator) are fixed in LMS update.
+     - model test ``test_offset_lane_converges``; top bench ``test=converge``
+   * - R2
+     - high
+     - A reference paired with the output sample of the same index ignores
+       the filter's bulk delay, so a slow sine with d = 0 drives every delay
+       word to a clamp.
+     - The reference for output sample n is taken around input sample n - c
+       and compared as f - 8r, with a central slope sign.
+     - model test ``test_no_skew_stays_near_zero``; top bench
+       ``test=converge``
+   * - R3
+     - high
+     - An LMS swap lands inside a coefficient reload and activates a set
+       that nobody programmed.
+     - Coefficient and delay writes are refused with ERROR while the loop
+       runs. Shadows written before the loop become active at the next swap.
+     - top bench ``test=ahb`` (reload attempted in loop mode)
+   * - R4
+     - medium
+     - A memory read right after a capture start used a stale busy bit and
+       reached a memory that the capture unit was writing.
+     - Every access crosses the handshake, and ownership is decided in the
+       cycle in which the compute side performs it.
+     - top bench ``test=ahb`` (start then read)
+   * - R5
+     - medium
+     - TAPS defined in the tile alone lets the window port and the tile
+       disagree while a 4-tap bench still passes.
+     - TAPS is defined once in ``tsc_pkg`` and read by the tile,
+       ``sample_distribution`` and the model.
+     - both benches and the model read TAPS from ``tsc_pkg``
+   * - R6
+     - high
+     - A synchronized AHB reset kept the slave in reset two cycles after the
+       bus, so a NONSEQ in the first cycle after HRESETn rose was lost.
+     - ``ahb_hresetn`` is used directly as a synchronous reset, with
+       ``ahb_hreadyout`` high while it is low.
+     - top bench ``test=fab_reset`` (access in the first cycle after reset)
+   * - R7
+     - high
+     - After a fabric reset alone, an old acknowledge completed the next
+       transfer with stale data.
+     - Transfer tag, request only while the synchronized acknowledge is low,
+       compute half cleared by the synchronized fabric reset, and each side
+       waits for the other to be idle after its own reset.
+     - top bench ``test=fab_reset``, ``test=reset_sweep``; handshake
+       property check in ``tests/cdc``
+   * - R8
+     - medium
+     - A synchronous reset did not reach flops behind a closed clock gate,
+       so accumulators kept old values after ``dac_rst_n`` alone.
+     - ``clock_gate`` opens while its domain's synchronized reset is
+       asserted.
+     - top bench ``test=dac_reset``; sign-off gate simulation from all ones
+       (not run yet)
+   * - R9
+     - medium
+     - A refused access completed in one cycle, and the next transfer's
+       address phase taken at the same edge was performed.
+     - ERROR is the two-cycle AHB-Lite response.
+     - top bench ``test=ahb`` (refused access followed by a write)
+   * - R10
+     - high
+     - With 3 mW per SRAM the SRAM columns read about 4.6% of drop with one
+       feed point per bump.
+     - Split of 0.5% for the tile and 2.5% for the top, feed points as pad
+       footprints on M9, and a bump column over the SRAMs.
+     - sign-off ir at both levels and the summed drop (not run yet)
+   * - R11
+     - medium
+     - The insertion budget had no margin and assumed 180 ps inside the tile.
+     - Budget of 25 ps driver, 330 ps to the tile pin and 240 ps in the
+       tile, with the H-tree root where columns 0 and 7 are equal.
+     - own insertion and skew script on the flat layout (not run yet)
+   * - R12
+     - medium
+     - The cell ceilings were read as limits although the size check allows
+       1.5 times the setting.
+     - The settings are named as such, and TAPS is chosen with the synthesis
+       settings that close timing.
+     - tile synthesis cell counts for each TAPS (Roach-TSC specification,
+       Size)
+   * - R13
+     - medium
+     - The latency count named three top banks.
+     - Two top banks and ten tile banks give 12 cycles, counted from the
+       edge that samples the word.
+     - top bench ``test=workload`` (``FIGURE latency_cycles``, every lane)
+   * - R14
+     - medium
+     - Branches matched at SS drift 38 ps apart at FF when one is mostly
+       buffers and the other mostly wire.
+     - Port registers of both levels within 30 ps of their mean at SS and
+       FF, with short branches padded by the trunk's mix.
+     - own skew script at both corners (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - With 4 taps, a reference averaged from the two samples beside the
+       centre differs from the cubic filter's output at d = 0. A sine of
+       period 16 locked to the lanes then gives lanes 5 and 6 accumulators of
+       +256 and -256, and they drift about 200 steps apart.
+     - For every TAPS the nominal set is centred on tap c = (TAPS - 1) / 2
+       rounded down, so d = 0 returns x(n - c) exactly, and the reference is
+       2 x(n - c) with a central slope.
+     - model test ``test_locked_tone_stays_at_zero``; top bench
+       ``test=converge``
+   * - S2
+     - medium
+     - An observation index counted from the capture start gives one n0 that
+       is wrong by 4, 8 or 12 samples at other starts, and the first word can
+       show a sample sent before the start.
+     - Input and observation samples are counted from the compute reset. A
+       start selects a future sample, stores its reference and skips every
+       observation before the one that shows it.
+     - model test ``test_capture_start_phase``; top bench ``test=capture``
+   * - S3
+     - medium
+     - A compute reset cleared the read data of an acknowledged transfer
+       while the fabric side was still synchronizing the acknowledge, so a
+       read returned 0 with OKAY.
+     - The address, write data, direction, read data and error registers of
+       the crossing have no reset and load only for a new transfer through a
+       data enable.
+     - top bench ``test=reset_sweep``; handshake property check in
+       ``tests/cdc``

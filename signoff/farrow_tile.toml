@@ -1,0 +1,21 @@
+include = "signoff/farrow_tile.limits.toml"
+design = "designs/farrow_tile.json"
+
+[files]
+synth = "build/farrow_tile/1_synth.v"
+odb = "build/farrow_tile/6_final.odb"
+gds = "build/farrow_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/farrow_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/farrow_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out"]
+stage = "layout"
+reason = "the scan chain is stitched after placement, so scan_out is tied low in the RTL"

@@ -246,11 +246,14 @@ A capture starts when software writes the capture bit of CMD and the engine is
 idle. At the start the capture unit selects the first observation index
 j_first and the matching output sample n_first = n0 + A * j_first.
 
-* j_first is j_start + 32 + 64t, where j_start is the number of observation
-  samples counted at the start edge and t is the smallest non-negative integer
-  for which input sample n_first - c - 1 has not yet been registered. The
-  capture unit tries t = 0, 1, 2 and so on, and j_first is readable in the
-  CAP_FIRST_J register.
+* j_first is j_start + 32 + 64t. Here j_start is the number of observation
+  samples in the words registered before the start edge S, and t is the
+  smallest non-negative integer for which input sample n_first - c - 1
+  belongs to a word registered at edge S + 24 or later. The selection ends
+  within 21 edges of S, and j_first is then readable in the CAP_FIRST_J
+  register, which holds its old value until then. The margin of 24 words
+  leaves time for the multiplication, so the capture unit needs no history of
+  past words.
 * Kept pair k (k = 0 to 4095) is observation sample j_first + K * k, which
   shows output sample n_k = n_first + A * K * k. Its reference is taken around
   input sample q_k = n_k - c, and its phase is n_k mod 16.

@@ -1,0 +1,151 @@
+# Roach-TSC build
+
+SHELL := /bin/bash
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+STAMP := flow/common/stamp.sh
+RUN := flow/common/run_stage.sh
+
+.PHONY: FORCE
+
+# Farrow tile
+
+TILE_BUILD := build/farrow_tile
+TILE_THREADS ?= 8
+TILE_CORNERS := SS TT FF
+TILE_RTL := rtl/tsc_pkg.sv rtl/clock_gate.sv rtl/compressor_tree.sv rtl/prefix_adder.sv rtl/farrow_tile.sv
+TILE_FLOW := flow/farrow_tile
+TILE_COMMON := flow/common/platform.tcl flow/common/openroad.tcl $(TILE_FLOW)/settings.tcl
+TILE_SDC := constraints/farrow_tile.func.sdc
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_LOGS := $(TILE_BUILD)/logs
+TILE_ENV := env TILE_THREADS=$(TILE_THREADS) TILE_RTL="$(TILE_RTL)"
+TILE_CHECK_ARGS ?=
+
+.PHONY: tile tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-abstract tile-check tile-slices tile-runtime tile-clean
+
+tile: tile-abstract tile-check
+tile-synth: $(TILE_BUILD)/1_synth.v
+tile-scan: $(TILE_BUILD)/2_scan.odb
+tile-floorplan: $(TILE_BUILD)/3_floorplan.odb
+tile-pdn: $(TILE_BUILD)/4_pdn.odb
+tile-place: $(TILE_BUILD)/5_place.odb
+tile-abstract: $(TILE_BUILD)/farrow_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/farrow_tile_$(corner).lib)
+
+# Stage inputs by content
+$(TILE_STAMPS)/synth.hash: FORCE
+	@$(STAMP) $@ $(TILE_RTL) $(TILE_FLOW)/synth.tcl flow/common/platform.tcl
+$(TILE_STAMPS)/scan.hash: $(TILE_STAMPS)/synth.hash FORCE
+	@$(STAMP) $@ $< $(TILE_FLOW)/scan.tcl $(TILE_COMMON)
+$(TILE_STAMPS)/floorplan.hash: $(TILE_STAMPS)/scan.hash FORCE
+	@$(STAMP) $@ $< $(TILE_FLOW)/floorplan.tcl $(TILE_COMMON)
+$(TILE_STAMPS)/pdn.hash: $(TILE_STAMPS)/floorplan.hash FORCE
+	@$(STAMP) $@ $< $(TILE_FLOW)/pdn.tcl $(TILE_COMMON)
+$(TILE_STAMPS)/place.hash: $(TILE_STAMPS)/pdn.hash FORCE
+	@$(STAMP) $@ $< $(TILE_FLOW)/place.tcl $(TILE_FLOW)/banks.tcl $(TILE_FLOW)/stitch.tcl \
+	  $(TILE_FLOW)/report.tcl $(TILE_FLOW)/picture.tcl $(TILE_FLOW)/picture.py $(TILE_FLOW)/slices.py $(TILE_SDC) $(TILE_COMMON)
+$(TILE_STAMPS)/abstract.hash: $(TILE_STAMPS)/place.hash FORCE
+	@$(STAMP) $@ $< $(TILE_FLOW)/abstract.tcl $(TILE_SDC) $(TILE_COMMON)
+
+# Stages
+$(TILE_BUILD)/1_synth.v: $(TILE_STAMPS)/synth.hash
+	@$(RUN) tile-synth $(TILE_LOGS)/1_synth.log $(TILE_ENV) $(YOSYS) -c $(TILE_FLOW)/synth.tcl
+
+$(TILE_BUILD)/2_scan.odb: $(TILE_STAMPS)/scan.hash | $(TILE_BUILD)/1_synth.v
+	@$(RUN) tile-scan $(TILE_LOGS)/2_scan.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/scan.tcl
+
+$(TILE_BUILD)/3_floorplan.odb: $(TILE_STAMPS)/floorplan.hash | $(TILE_BUILD)/2_scan.odb
+	@$(RUN) tile-floorplan $(TILE_LOGS)/3_floorplan.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/floorplan.tcl
+
+$(TILE_BUILD)/4_pdn.odb: $(TILE_STAMPS)/pdn.hash | $(TILE_BUILD)/3_floorplan.odb
+	@$(RUN) tile-pdn $(TILE_LOGS)/4_pdn.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/pdn.tcl
+
+$(TILE_BUILD)/5_place.odb: $(TILE_STAMPS)/place.hash | $(TILE_BUILD)/4_pdn.odb
+	@$(RUN) tile-place $(TILE_LOGS)/5_place.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/place.tcl
+	@$(RUN) tile-slices $(TILE_LOGS)/5_slices.log $(OPENROAD) -python -exit $(TILE_FLOW)/slices.py $(TILE_BUILD)
+	@$(RUN) tile-picture $(TILE_LOGS)/5_picture.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/picture.tcl
+	@$(RUN) tile-picture-png $(TILE_LOGS)/5_picture_png.log $(PYTHON_EXE) $(TILE_FLOW)/picture.py $(TILE_BUILD)
+
+$(TILE_BUILD)/farrow_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/farrow_tile_$(corner).lib) &: $(TILE_STAMPS)/abstract.hash | $(TILE_BUILD)/5_place.odb
+	@for corner in $(TILE_CORNERS); do \
+	  $(RUN) tile-abstract-$$corner $(TILE_LOGS)/6_abstract_$$corner.log $(TILE_ENV) TILE_CORNER=$$corner $(OPENROAD) -exit $(TILE_FLOW)/abstract.tcl || exit 1; \
+	done
+
+# Reports and checks
+tile-slices: $(TILE_BUILD)/5_place.odb
+	@$(RUN) tile-slices $(TILE_LOGS)/5_slices.log $(OPENROAD) -python -exit $(TILE_FLOW)/slices.py $(TILE_BUILD)
+
+tile-check: $(TILE_BUILD)/5_place.odb
+	@$(RUN) tile-check $(TILE_LOGS)/check_floorplan.log $(OPENROAD) -python -exit $(TILE_FLOW)/check_floorplan.py $(TILE_CHECK_ARGS)
+
+tile-runtime:
+	@for log in $(TILE_LOGS)/*.seconds; do printf '%-28s %6s s\n' "$$(basename $$log .seconds)" "$$(cat $$log)"; done
+
+tile-clean:
+	rm -rf $(TILE_BUILD)/stamps $(TILE_BUILD)/*.v $(TILE_BUILD)/*.odb $(TILE_BUILD)/*.def $(TILE_BUILD)/*.lef $(TILE_BUILD)/*.lib
+
+# top level
+
+TOP_BUILD := build/roach_tsc
+TOP_THREADS ?= 4
+TOP_CPUS ?=
+TILE_VIEWS ?= build/farrow_tile
+TOP_RTL := rtl/tsc_pkg.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv rtl/clock_gate.sv \
+  rtl/prefix_adder.sv rtl/sample_distribution.sv rtl/output_register.sv rtl/capture_memory.sv \
+  rtl/capture_unit.sv rtl/correlator.sv rtl/lms_update.sv rtl/config_sequencer.sv \
+  rtl/cdc_handshake.sv rtl/ahb_slave.sv rtl/roach_tsc.sv
+TOP_FLOW := flow/roach_tsc
+TOP_SDC := constraints/roach_tsc.func.sdc
+TOP_COMMON := flow/common/platform.tcl flow/common/openroad.tcl $(TOP_FLOW)/setup.tcl
+TOP_TILE_VIEWS := $(TILE_VIEWS)/farrow_tile.lef $(TILE_VIEWS)/farrow_tile_SS.lib $(TILE_VIEWS)/farrow_tile_FF.lib
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_PIN := $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
+TOP_ENV := env TOP_THREADS=$(TOP_THREADS) TOP_RTL="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) $(TOP_PIN)
+
+.PHONY: top-synth top-floorplan top-place top-check top-runtime top-clean
+
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/4_pdn.odb
+top-place: $(TOP_BUILD)/5_place.odb
+
+# Stage inputs by content
+$(TOP_STAMPS)/synth.hash: $(TOP_TILE_VIEWS) FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_TILE_VIEWS) $(TOP_FLOW)/synth.tcl flow/common/platform.tcl
+$(TOP_STAMPS)/scan.hash: $(TOP_STAMPS)/synth.hash FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW)/scan.tcl $(TOP_COMMON)
+$(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/scan.hash FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
+$(TOP_STAMPS)/pdn.hash: $(TOP_STAMPS)/floorplan.hash FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
+$(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/pdn.hash FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW)/place.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py $(TOP_SDC) $(TOP_COMMON)
+
+# Stages
+$(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.hash
+	@$(RUN) top-synth $(TOP_LOGS)/1_synth.log $(TOP_ENV) $(YOSYS) -c $(TOP_FLOW)/synth.tcl
+
+$(TOP_BUILD)/2_scan.odb: $(TOP_STAMPS)/scan.hash | $(TOP_BUILD)/1_synth.v
+	@$(RUN) top-scan $(TOP_LOGS)/2_scan.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/scan.tcl
+
+$(TOP_BUILD)/3_floorplan.odb: $(TOP_STAMPS)/floorplan.hash | $(TOP_BUILD)/2_scan.odb
+	@$(RUN) top-floorplan $(TOP_LOGS)/3_floorplan.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/floorplan.tcl
+
+$(TOP_BUILD)/4_pdn.odb: $(TOP_STAMPS)/pdn.hash | $(TOP_BUILD)/3_floorplan.odb
+	@$(RUN) top-pdn $(TOP_LOGS)/4_pdn.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/pdn.tcl
+
+$(TOP_BUILD)/5_place.odb: $(TOP_STAMPS)/place.hash | $(TOP_BUILD)/4_pdn.odb
+	@$(RUN) top-place $(TOP_LOGS)/5_place.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/place.tcl
+	@$(RUN) top-report $(TOP_LOGS)/5_report.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/report.tcl
+	@$(RUN) top-picture $(TOP_LOGS)/5_picture.log $(TOP_PIN) $(PYTHON_EXE) $(TOP_FLOW)/picture.py $(TOP_BUILD)
+
+# Checks
+top-check: $(TOP_BUILD)/5_place.odb
+	@$(RUN) top-check $(TOP_LOGS)/check_floorplan.log $(TOP_ENV) $(OPENROAD) -python -exit $(TOP_FLOW)/check_floorplan.py $(TOP_BUILD)/5_place.odb
+
+top-runtime:
+	@for log in $(TOP_LOGS)/*.seconds; do printf '%-28s %6s s\n' "$$(basename $$log .seconds)" "$$(cat $$log)"; done
+
+top-clean:
+	rm -rf $(TOP_STAMPS) $(TOP_BUILD)/*.v $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def

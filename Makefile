@@ -23,7 +23,7 @@ TILE_LOGS := $(TILE_BUILD)/logs
 TILE_ENV := env TILE_THREADS=$(TILE_THREADS) TILE_RTL="$(TILE_RTL)"
 TILE_CHECK_ARGS ?=
 
-.PHONY: tile tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-abstract tile-check tile-slices tile-runtime tile-clean
+.PHONY: tile tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-abstract tile-check tile-slices tile-record tile-runtime tile-clean
 
 tile: tile-abstract tile-check
 tile-synth: $(TILE_BUILD)/1_synth.v
@@ -78,6 +78,9 @@ tile-slices: $(TILE_BUILD)/5_place.odb
 
 tile-check: $(TILE_BUILD)/5_place.odb
 	@$(RUN) tile-check $(TILE_LOGS)/check_floorplan.log $(OPENROAD) -python -exit $(TILE_FLOW)/check_floorplan.py $(TILE_CHECK_ARGS)
+
+tile-record: $(TILE_BUILD)/5_place.odb
+	@$(RUN) tile-record $(TILE_LOGS)/record.log $(PYTHON_EXE) $(TILE_FLOW)/record.py $(TILE_BUILD) runs/farrow_tile
 
 tile-runtime:
 	@for log in $(TILE_LOGS)/*.seconds; do printf '%-28s %6s s\n' "$$(basename $$log .seconds)" "$$(cat $$log)"; done

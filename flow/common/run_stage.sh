@@ -15,10 +15,11 @@ status=0
 seconds=$(( $(date +%s) - start ))
 
 # Print its summary lines and time
-grep -h '^\(STAGE\|TIMING\|CELLS\|AREA\|SCAN\|FLOORPLAN\|PDN\|BANK\|SLICE\|SYNTH\|CHECK\)' "$log" || true
+summary=$(grep -h '^\(STAGE\|TIMING\|CELLS\|AREA\|SCAN\|FLOORPLAN\|PDN\|BANK\|SLICE\|SYNTH\|CHECK\)' "$log" || true)
+[ -n "$summary" ] && echo "$summary"
 if [ $status -ne 0 ]; then
+  [ -z "$summary" ] && tail -n 20 "$log"
   echo "== $name: FAILED after $seconds s (exit $status), see $log"
-  tail -n 20 "$log"
   exit $status
 fi
 echo "$seconds" > "${log%.log}.seconds"

@@ -166,6 +166,12 @@ for net_name in ("VDD", "VSS"):
         check(all(layer_number(layer) <= layer_number(args.top_layer) for layer in grid_layers),
               f"{net_name} grid on {', '.join(sorted(grid_layers))}, nothing above {args.top_layer}")
 
+# Every cell on both supplies
+floating = [inst.getName() for inst in block.getInsts()
+            for iterm in inst.getITerms()
+            if iterm.getMTerm().getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
+check(not floating, f"every supply pin connected, {len(floating)} open{': ' + ', '.join(floating[:3]) if floating else ''}")
+
 # Every flop a scan flop, chained from scan_in to scan_out
 flops = []
 plain = []

@@ -49,6 +49,9 @@ detailed_placement
 check_placement -verbose
 stage_done repair_timing $start
 
+# Connect the supplies of the cells that repair added
+global_connect
+
 write_db $build/5_place.odb
 write_def $build/5_place.def
 

@@ -21,8 +21,10 @@ foreach corner {SS FF} {
 }
 close $report
 
-# Worst paths
+# Worst paths, overall and between registers
 report_checks -path_delay max -group_path_count 5 -format end -scenes SS >> $report_file
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 5 -format end -scenes SS >> $report_file
 report_checks -path_delay max -scenes SS -fields {slew cap fanout} -digits 1 >> $report_file
 report_checks -path_delay min -scenes FF -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file

@@ -115,6 +115,15 @@ proc edge_slots {count length track_offset track_pitch avoid_straps} {
   return $slots
 }
 
+# Read the pin layers' track origin and pitch in microns
+proc tracks {layer_name axis} {
+  global block
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPattern$axis 0] origin count step
+  return [list [micron $origin] [micron $step]]
+}
+
 set inputs {}
 set outputs {}
 foreach bterm [$block getBTerms] {
@@ -133,7 +142,7 @@ foreach bterm [$block getBTerms] {
 set samples [sorted_ports [lsearch -all -inline -glob $inputs sample_in*]]
 set controls [sorted_ports [lsearch -all -inline -not -glob $inputs sample_in*]]
 set north [concat $samples $controls]
-set slots [edge_slots [llength $north] $die_width 0.012 0.048 1]
+set slots [edge_slots [llength $north] $die_width {*}[tracks $pin_layer_vertical X] 1]
 foreach name $north x $slots {
   place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
 }
@@ -141,13 +150,14 @@ foreach name $north x $slots {
 # Place outputs on the south edge, bit 0 to the west
 set south [concat [sorted_ports [lsearch -all -inline -glob $outputs sample_out*]] \
   [sorted_ports [lsearch -all -inline -not -glob $outputs sample_out*]]]
-set slots [edge_slots [llength $south] $die_width 0.012 0.048 1]
+set slots [edge_slots [llength $south] $die_width {*}[tracks $pin_layer_vertical X] 1]
 foreach name $south x $slots {
   place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
 }
 
 # Place the clock in the middle of the west edge
-set clock_y [expr {0.012 + round(($die_height / 2 - 0.012) / 0.048) * 0.048}]
+lassign [tracks $pin_layer_horizontal Y] origin pitch
+set clock_y [expr {$origin + round(($die_height / 2 - $origin) / $pitch) * $pitch}]
 place_pin -pin_name dac_clk -layer $pin_layer_horizontal -location [list 0 $clock_y] -force_to_die_boundary
 
 # Report

@@ -1,6 +1,6 @@
 {
   "top": "farrow_tile",
-  "files": ["rtl/tsc_pkg.sv", "rtl/clock_gate.sv", "rtl/compressor_tree.sv", "rtl/farrow_tile.sv"],
+  "files": ["rtl/tsc_pkg.sv", "rtl/clock_gate.sv", "rtl/compressor_tree.sv", "rtl/prefix_adder.sv", "rtl/farrow_tile.sv"],
   "inc": [],
   "clocks": [{"port": "dac_clk", "period_ns": 0.889, "target_ns": 0.889}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

@@ -112,11 +112,11 @@ Stage  Bank            Contents
 1      window          TAPS x 12 input bits
 2      branch_partial  each branch's compressed sum as a carry-save pair
 3      branch          b0 to b3
-4      horner_1        partial product of v3 * d, with b2, b1, b0
+4      horner_1        carry-save sum of v3 * d and b2, with b1, b0
 5      horner_1        v2, with b1, b0
-6      horner_2        partial product of v2 * d, with b1, b0
+6      horner_2        carry-save sum of v2 * d and b1, with b0
 7      horner_2        v1, with b0
-8      horner_3        partial product of v1 * d, with b0
+8      horner_3        carry-save sum of v1 * d and b0
 9      horner_3        v0
 10     output          y
 =====  ==============  ====================================================
@@ -151,9 +151,11 @@ the value of its shadow. When ``cfg_write`` and ``cfg_swap`` are high at the
 same edge, the swap copies the shadow value from before the write, and the
 written value becomes active at the next swap.
 
-The first sample computed with the new set is the one loaded into the window
-bank at the same edge as the swap. Every earlier sample uses the old set for
-both the coefficients and the delay word. Because the top drives one
+The first sample computed with the new set is the one that is in the window
+bank after the swap edge. While ``run`` is high, this is the sample loaded at
+the swap edge. While ``run`` is low, it is the sample that the window bank
+holds. Every earlier sample uses the old set for both the coefficients and the
+delay word. Because the top drives one
 ``cfg_swap`` to all tiles, a swap changes every lane at the same output word.
 
 Tile reset

@@ -34,13 +34,15 @@ def taps_from_package(path=None):
 
 
 def _parse_table(text, taps):
-    match = re.search(r"table%d\s*=\s*'\{(.*?)\}\s*;" % taps, text, re.S)
+    match = re.search(r"if\s*\(TAPS\s*==\s*%d\)\s*begin(.*?)endcase" % taps, text, re.S)
     if match is None:
         raise ValueError("nominal table for %d taps not found in the package" % taps)
-    rows = re.findall(r"'\{([^{}]*)\}", match.group(1) + "}")
-    table = [[int(value) for value in row.split(",")] for row in rows]
-    if len(table) != BRANCHES or any(len(row) != taps for row in table):
-        raise ValueError("nominal table for %d taps has the wrong shape" % taps)
+    table = [[0] * taps for _ in range(BRANCHES)]
+    for address, value in re.findall(r"(\d+)\s*:\s*value\s*=\s*(-?\d+)\s*;", match.group(1)):
+        branch, tap = divmod(int(address), 8)
+        if branch >= BRANCHES or tap >= taps:
+            raise ValueError("nominal table for %d taps has an entry outside the set" % taps)
+        table[branch][tap] = int(value)
     return table
 
 

@@ -19,17 +19,56 @@ package tsc_pkg;
 
   // Nominal coefficient sets, h[j][i] scaled by 256. Each is the Lagrange
   // interpolator around tap CENTRE, so a delay word of 0 returns x(n - CENTRE)
-  // exactly for every TAPS.
+  // exactly for every TAPS. Entries not listed are zero.
   function automatic logic signed [COEF_W-1:0] nominal_coef(int branch, int tap);
-    int table3 [4][3];
-    int table4 [4][4];
-    int table5 [4][5];
-    table3 = '{'{0, 256, 0}, '{-128, 0, 128}, '{128, -256, 128}, '{0, 0, 0}};
-    table4 = '{'{0, 256, 0, 0}, '{-85, -128, 256, -43}, '{128, -256, 128, 0}, '{-43, 128, -128, 43}};
-    table5 = '{'{0, 0, 256, 0, 0}, '{0, -85, -128, 256, -43}, '{0, 128, -256, 128, 0}, '{0, -43, 128, -128, 43}};
-    if (TAPS == 3) return COEF_W'(table3[branch][tap]);
-    if (TAPS == 5) return COEF_W'(table5[branch][tap]);
-    return COEF_W'(table4[branch][tap]);
+    int value;
+    value = 0;
+    if (TAPS == 3) begin
+      case (8 * branch + tap)
+        1: value = 256;
+        8: value = -128;
+        10: value = 128;
+        16: value = 128;
+        17: value = -256;
+        18: value = 128;
+        default: value = 0;
+      endcase
+    end
+    if (TAPS == 4) begin
+      case (8 * branch + tap)
+        1: value = 256;
+        8: value = -85;
+        9: value = -128;
+        10: value = 256;
+        11: value = -43;
+        16: value = 128;
+        17: value = -256;
+        18: value = 128;
+        24: value = -43;
+        25: value = 128;
+        26: value = -128;
+        27: value = 43;
+        default: value = 0;
+      endcase
+    end
+    if (TAPS == 5) begin
+      case (8 * branch + tap)
+        2: value = 256;
+        9: value = -85;
+        10: value = -128;
+        11: value = 256;
+        12: value = -43;
+        17: value = 128;
+        18: value = -256;
+        19: value = 128;
+        25: value = -43;
+        26: value = 128;
+        27: value = -128;
+        28: value = 43;
+        default: value = 0;
+      endcase
+    end
+    return COEF_W'(value);
   endfunction
 
 endpackage

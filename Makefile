@@ -80,7 +80,7 @@ tile-check: $(TILE_BUILD)/5_place.odb
 	@$(RUN) tile-check $(TILE_LOGS)/check_floorplan.log $(OPENROAD) -python -exit $(TILE_FLOW)/check_floorplan.py $(TILE_CHECK_ARGS)
 
 tile-record: $(TILE_BUILD)/5_place.odb
-	@$(RUN) tile-record $(TILE_LOGS)/record.log $(PYTHON_EXE) $(TILE_FLOW)/record.py $(TILE_BUILD) runs/farrow_tile
+	@$(RUN) tile-record $(TILE_LOGS)/record.log $(PYTHON_EXE) $(TILE_FLOW)/record.py $(TILE_BUILD) runs/farrow_tile $(TILE_RTL)
 
 tile-runtime:
 	@for log in $(TILE_LOGS)/*.seconds; do printf '%-28s %6s s\n' "$$(basename $$log .seconds)" "$$(cat $$log)"; done
@@ -121,7 +121,7 @@ $(TOP_STAMPS)/scan.hash: $(TOP_STAMPS)/synth.hash FORCE
 $(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/scan.hash FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
 $(TOP_STAMPS)/pdn.hash: $(TOP_STAMPS)/floorplan.hash FORCE
-	@$(STAMP) $@ $< $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
+	@$(STAMP) $@ $< $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_check.tcl $(TOP_COMMON)
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/pdn.hash FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/place.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py $(TOP_SDC) $(TOP_COMMON)
 
@@ -137,6 +137,10 @@ $(TOP_BUILD)/3_floorplan.odb: $(TOP_STAMPS)/floorplan.hash | $(TOP_BUILD)/2_scan
 
 $(TOP_BUILD)/4_pdn.odb: $(TOP_STAMPS)/pdn.hash | $(TOP_BUILD)/3_floorplan.odb
 	@$(RUN) top-pdn $(TOP_LOGS)/4_pdn.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/pdn.tcl
+	@$(RUN) top-pdn-check-VDD $(TOP_LOGS)/4_pdn_check_VDD.log env TOP_SUPPLY=VDD $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/pdn_check.tcl & \
+	  check=$$!; \
+	  $(RUN) top-pdn-check-VSS $(TOP_LOGS)/4_pdn_check_VSS.log env TOP_SUPPLY=VSS $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/pdn_check.tcl; \
+	  status=$$?; wait $$check && exit $$status
 
 $(TOP_BUILD)/5_place.odb: $(TOP_STAMPS)/place.hash | $(TOP_BUILD)/4_pdn.odb
 	@$(RUN) top-place $(TOP_LOGS)/5_place.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/place.tcl

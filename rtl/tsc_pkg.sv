@@ -3,7 +3,7 @@
 package tsc_pkg;
 
   // taps per branch FIR
-  localparam int TAPS = 4;
+  localparam int TAPS = 5;
 
   // lanes, sample and configuration widths
   localparam int LANES = 16;

@@ -123,7 +123,7 @@ $(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/scan.hash FORCE
 $(TOP_STAMPS)/pdn.hash: $(TOP_STAMPS)/floorplan.hash FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_check.tcl $(TOP_COMMON)
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/pdn.hash FORCE
-	@$(STAMP) $@ $< $(TOP_FLOW)/place.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py $(TOP_SDC) $(TOP_COMMON)
+	@$(STAMP) $@ $< $(TOP_FLOW)/place.tcl $(TOP_FLOW)/fanout_trees.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py $(TOP_SDC) $(TOP_COMMON)
 
 # Stages
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.hash

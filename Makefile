@@ -156,3 +156,39 @@ top-runtime:
 
 top-clean:
 	rm -rf $(TOP_STAMPS) $(TOP_BUILD)/*.v $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def
+
+# verification and CI
+
+SIGNOFF ?= signoff
+GATE_ENV := env TILE_THREADS=$(TILE_THREADS) TOP_THREADS=$(TOP_THREADS)
+TILE_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+TOP_SIGNOFF_CHECKS ?= lock,design,bench
+
+.PHONY: test model-test bench-tile bench-top tile-gate early-tile early-top
+
+model-test:
+	python3 -m pytest -q model
+
+bench-tile:
+	$(SIGNOFF) run signoff/farrow_tile.toml --only $(TILE_SIGNOFF_CHECKS) --out build/signoff/ci_farrow_tile
+
+bench-top:
+	$(SIGNOFF) run signoff/roach_tsc.toml --only $(TOP_SIGNOFF_CHECKS) --out build/signoff/ci_roach_tsc
+
+# Gate the placed tile on constraints, supplies and placement
+# Shift mode is read for unmatched objects only: OpenSTA passes no edge through
+# an ICG whose SE is held at 1, so every gated flop is unclocked there.
+tile-gate: $(TILE_BUILD)/5_place.odb
+	@$(RUN) tile-gate-func $(TILE_LOGS)/gate_func.log $(GATE_ENV) GATE_DB=$< GATE_SDC=constraints/farrow_tile.func.sdc $(OPENROAD) -exit flow/common/gate.tcl
+	python3 flow/common/gate_log.py $(TILE_LOGS)/gate_func.log
+	@$(RUN) tile-gate-shift $(TILE_LOGS)/gate_shift.log $(GATE_ENV) GATE_DB=$< GATE_SDC=constraints/farrow_tile.shift.sdc GATE_SKIP_ENDPOINTS=1 $(OPENROAD) -exit flow/common/gate.tcl
+	python3 flow/common/gate_log.py $(TILE_LOGS)/gate_shift.log
+
+early-tile: $(TILE_BUILD)/5_place.odb
+	$(SIGNOFF) run signoff/farrow_tile.toml --early $< --out build/signoff/early_farrow_tile
+
+early-top: $(TOP_BUILD)/1_synth.v
+	$(SIGNOFF) run signoff/roach_tsc.toml --early $< --out build/signoff/early_roach_tsc
+
+test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile early-top
+	@echo "CI steps passed"

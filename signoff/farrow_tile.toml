@@ -19,3 +19,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out"]
 stage = "layout"
 reason = "the scan chain is stitched after placement, so scan_out is tied low in the RTL"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3

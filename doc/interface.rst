@@ -132,16 +132,20 @@ Address                  Name          Access  Reset         Contents
 =======================  ============  ======  ============  ==============================================
 
 The engine states in STATUS are 0 for idle, 1 for capture, 2 for pass and 3
-for update. Capture valid is set when a capture ends and cleared when one
-starts. Pass valid is set when a pass ends and cleared when one starts.
+for update. Loop active is set while a loop iteration is in progress,
+including the last one after CTRL.loop has been cleared. Capture valid is set
+when a capture ends and cleared when one starts, so a stopped capture leaves
+it clear. Pass valid is set when a pass ends and cleared when one starts.
 
 CTRL
 ~~~~
 
 Writing CTRL with loop set while the engine is idle starts an iteration with
 a capture. Writing it with loop set while the engine is busy is refused with
-ERROR. Clearing loop lets the current iteration end with its update. The run
-bit can be written at any time.
+ERROR as a whole, so the run bit is not written either, even while the loop
+itself keeps the engine busy. Clearing loop lets the current iteration end
+with its update. A write with loop clear is always performed, so you can
+change run at any time with loop clear.
 
 CMD
 ~~~

@@ -385,3 +385,122 @@ The address, write data, direction, read data and error registers of the
 register crossing have no reset. They are loaded only for a new transfer,
 through a data enable, so a reset of one domain can't change data that the
 other domain is still sampling.
+
+Size
+----
+
+``TAPS`` sets the size of the tile, because each branch FIR has one Booth
+array for each tap. The tile was synthesized for each allowed value with the
+settings that close timing (no full-adder map, the delay script of ABC at
+889 ps, LVT cells, flops only with a scan twin). The value nearest the planned
+25,000 tile cells was chosen, so ``TAPS`` is 5.
+
+=====  ================  ===========  ==========================================
+TAPS   Cells at          Area (um2)   Result
+       synthesis
+=====  ================  ===========  ==========================================
+3      15,187            1,830        not placed
+4      18,347            2,217        placed, worst setup slack +2.9 ps at SS
+5      23,529            2,782        placed, 25,199 cells, worst setup slack
+                                      +0.4 ps at SS
+=====  ================  ===========  ==========================================
+
+The counts come from the flow's synthesis stage (``make tile-synth``) and the
+placed figures from ``make tile-place``. The top's own logic synthesizes to
+about 12,100 cells with the tiles and SRAMs as black boxes, against the
+planned 14,000. The sign-off settings for the cell count (50,000 for the tile
+and 28,000 for the top's own cells) are twice the planned sizes, and the
+size check allows 1.5 times the setting.
+
+Tile floorplan
+--------------
+
+The tile is a rectangle of about 1:2. With 2,873 um2 of cells after the scan
+swap and a starting utilization of 58%, the core is 50.0 x 99.9 um inside a
+die of 51.1 x 101.0 um. The data flows from north to south.
+
+* The window bank sits at the north edge under the sample and configuration
+  pins.
+* The Booth arrays and compression trees of the four branch FIRs fill the
+  upper part of the tile, with the coefficient registers beside the arrays
+  that read them.
+* The branch, Horner and output banks follow in that order toward the south
+  edge, and ``sample_out`` leaves through the south edge.
+* ``dac_clk`` enters in the middle of the west edge.
+
+A flow script places every pipeline bank of the tile pipeline in bit-ordered
+slices (bit 0 to the west) before global placement, and the rest of the logic
+is placed around them. After detailed placement it reports, for every bank,
+the largest displacement of a flop from its slice, which must be at most
+1.5 um. The tile routes on M1 to M5 only. Its supplies are M1 and M2 rails
+with M5 straps at a pitch of 5.4 um, and the straps are its power pins.
+
+Top floorplan
+-------------
+
+The top's outline is about 2:1. Its starting utilization counts the tiles,
+the SRAMs and the standard cells over the core, as the flow's own utilization
+does. With sixteen tiles of 5,158 um2, eight SRAMs of 702 um2 and about
+2,000 um2 of the top's own cells, 52% gives a core of about 173,000 um2, or
+about 588 x 294 um.
+
+* The sixteen tiles stand in two rows of eight, all R0, 12 um apart. Column c
+  holds lanes 2c (top row) and 2c + 1 (bottom row), so each sample lane enters
+  above its column and each output lane leaves below it, in lane order along
+  both edges. A window spans at most three columns, and only tiles 0 to 3 read
+  the previous word, whose lanes come from the east end.
+* The north band holds the sample register, the previous-word lanes and the
+  window wiring. The south band holds the output register.
+* The west band holds the eight SRAMs in two columns of four, with their pins
+  facing the capture and correlator logic between them, the register file and
+  the synchronizers. ``obs_data``, the AHB ports, ``fab_clk`` and the resets
+  enter on the west edge.
+* The channels carry only clock buffers and repeaters, and top logic is kept
+  out of them by placement blockages. Top nets cross the tiles on M6 and M7.
+
+Clock plan
+----------
+
+``dac_clk`` enters at the southwest corner. The insertion budget at SS is
+595 ps, shared as follows.
+
+==================================  ==============
+Segment                             Budget at SS
+==================================  ==============
+port driving cell                   25 ps
+dac_clk pin to a tile's clock pin   330 ps
+tile clock pin to its registers     240 ps
+skew over all tiles' registers      100 ps, every corner
+port registers of either level      within 30 ps of their mean, SS and FF
+==================================  ==============
+
+A buffered trunk runs from the southwest corner up the west band and along the
+central channel to the root of an H-tree, which sits where the paths to
+columns 0 and 7 are equal. The H-tree in the channels reaches each tile's
+clock pin. The top's register banks hang on branches matched to a tile pin
+plus the tile's own insertion, padded with the trunk's mix of buffers and
+wire so that they track from SS to FF. The tile's own insertion is measured
+once its tree is built, before the top's branches are fixed. ``fab_clk`` has a
+small tree in the west band.
+
+Power plan
+----------
+
+The tile has M1 and M2 rails and M5 straps. The top has an M8 and M9 mesh,
+joined by via stacks to the tiles' M5 straps, the SRAMs' M4 pins and the top's
+rails. The static IR drop limit of 3% per rail is shared out as 0.5% in the
+tile and 2.5% in the top, because the drops add. The top is fed at bumps
+50 um apart on each rail, each given as its pad footprint on the M9 straps.
+Each SRAM counts as 3 mW, so the SRAM columns get a bump column or wider M9
+straps of their own.
+
+Test
+----
+
+The design has full scan with mux-D flops (SDFH, whose output is QN, so the
+chains invert). Every clock gate is an ICG with its test enable on
+``test_mode``. Each tile has one chain from ``scan_in`` to ``scan_out``,
+stitched by location after global placement. The top has twenty chains: 0 to
+15 through the tiles, 16 to 18 through the top's ``dac_clk`` flops and 19
+through its ``fab_clk`` flops. No chain mixes clocks, and none ends on a
+synchronizer's first stage.

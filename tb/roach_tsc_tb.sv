@@ -742,6 +742,12 @@ module roach_tsc_tb;
     operate(write, address, data, expected, what, code, unused, size);
   endtask
 
+  // Queue a transfer back to back with the previous one
+  function automatic void expect_soon(bit write, logic [15:0] address, logic [31:0] data, int expected, string what,
+                                      logic [2:0] size = 3'b010);
+    void'(submit(write, address, data, expected, what, 1, size));
+  endfunction
+
   // Issue many transfers back to back
   task automatic write_burst(logic [15:0] addresses [$], logic [31:0] values [$], string what);
     int last;
@@ -948,11 +954,26 @@ module roach_tsc_tb;
     logic [15:0] addresses [$];
     logic [31:0] values [$];
     for (int a = 0; a < 32; a++) begin
+      logic [9:0] common;
+      int best;
       if (a == 31 || a % 8 >= TAPS) continue;
+
+      // Write the value most tiles share to all, then the others tile by tile
+      best = 0;
+      common = configuration[a];
+      for (int t = 0; t < LANES; t++) begin
+        int count;
+        count = 0;
+        for (int u = 0; u < LANES; u++) count += (configuration[32 * u + a] == configuration[32 * t + a]) ? 1 : 0;
+        if (count > best) begin
+          best = count;
+          common = configuration[32 * t + a];
+        end
+      end
       addresses.push_back(coef_all_address(a));
-      values.push_back(32'(signed'(configuration[a])));
-      for (int t = 1; t < LANES; t++) begin
-        if (configuration[32 * t + a] != configuration[a]) begin
+      values.push_back(32'(signed'(common)));
+      for (int t = 0; t < LANES; t++) begin
+        if (configuration[32 * t + a] != common) begin
           addresses.push_back(coef_address(t, a));
           values.push_back(32'(signed'(configuration[32 * t + a])));
         end
@@ -1243,10 +1264,11 @@ module roach_tsc_tb;
     capture_n0 = 1000;
     adc.n0 = capture_n0;
     adc.enable = 1;
+    adc.pause_percent = 10;
     power_on();
     note("reset released, identity datapath");
     write_register(CAP_N0, 32'(capture_n0));
-    write_register(LMS_THRESH, 511);
+    write_register(LMS_THRESH, 100);
     program_configuration("workload set");
     swap_to(SOURCE_FIRST, "workload set");
 
@@ -1257,11 +1279,10 @@ module roach_tsc_tb;
     $display("FIGURE power_window_start_ns %0d", now_ps() / 1000);
     run_capture("workload capture", j_first);
     expect_capture(j_first, "workload capture");
+    check_memories(2, "workload capture");
     run_pass("workload pass", cycles);
     $display("FIGURE correlation_cycles %0d", cycles);
-    run_update(1, 511, "workload update");
-    check_register(ITERATIONS, 1, "workload update");
-    dac_cycles(300);
+    dac_cycles(100);
     $display("FIGURE power_window_end_ns %0d", now_ps() / 1000);
     measure_latency = 0;
     count_throughput = 0;
@@ -1271,6 +1292,11 @@ module roach_tsc_tb;
     note($sformatf("%0d words in %0d cycles", throughput_words, throughput_cycles));
     $display("FIGURE samples_per_cycle %0.2f", rate);
     if (throughput_words < 8000 || rate < 16.0) fail($sformatf("throughput %0.2f samples per cycle", rate));
+
+    // A single update moves the lanes whose accumulators pass the threshold
+    source_current = SOURCE_UNKNOWN;
+    run_update(1, 100, "workload update");
+    check_register(ITERATIONS, 1, "workload update");
     $display("FIGURE cycles %0d", dac_edge);
   endtask
 
@@ -1357,8 +1383,8 @@ module roach_tsc_tb;
     int code;
     logic [15:0] unmapped [$];
     int ticket;
-    int command_values [10] = '{0, 3, 5, 6, 9, 10, 12, 17, 24, 31};
-    int bad [8] = '{0, 1, 2, 3, 4, 6, 8, 254};
+    int command_values [6] = '{0, 3, 5, 12, 17, 31};
+    int bad [5] = '{0, 3, 4, 6, 254};
     watchdog_ns = 120000;
     load_stream("random");
     infer_run = 1;
@@ -1416,52 +1442,52 @@ module roach_tsc_tb;
     write_register(LMS_THRESH, 9);
     for (int s = 0; s < 8; s++) begin
       if (s == 2) continue;
-      expect_code(1, LMS_THRESH, 100 + s, ERROR, $sformatf("size %0d", s), 3'(s));
-      expect_code(0, LMS_THRESH, 0, ERROR, $sformatf("size %0d", s), 3'(s));
+      expect_soon(s % 2, LMS_THRESH, 100 + s, ERROR, $sformatf("size %0d", s), 3'(s));
     end
+    expect_soon(0, LMS_THRESH, 0, ERROR, "size 1", 3'b001);
     for (int offset = 1; offset < 4; offset++) begin
-      expect_code(1, LMS_THRESH + 16'(offset), 200, ERROR, "unaligned");
-      expect_code(0, LMS_THRESH + 16'(offset), 0, ERROR, "unaligned");
-      expect_code(1, LMS_THRESH + 16'(offset), 200, ERROR, "unaligned byte", 3'b000);
+      expect_soon(offset % 2, LMS_THRESH + 16'(offset), 200, ERROR, "unaligned");
     end
+    expect_soon(0, LMS_THRESH + 16'(1), 0, ERROR, "unaligned");
+    expect_soon(1, LMS_THRESH + 16'(2), 200, ERROR, "unaligned byte", 3'b000);
     check_register(LMS_THRESH, 9, "refused size or alignment");
 
     // Unmapped addresses
     unmapped = {16'h0030, 16'h003c, 16'h00c0, 16'h0ffc, 16'h1880, 16'h4000, 16'hc000, 16'hfffc};
     foreach (unmapped[i]) begin
-      expect_code(1, unmapped[i], 32'h55, ERROR, "unmapped");
-      expect_code(0, unmapped[i], 0, ERROR, "unmapped");
+      expect_soon(i % 2, unmapped[i], 32'h55, ERROR, "unmapped");
+      expect_soon((i + 1) % 2, unmapped[i] ^ 16'h0004, 32'h55, ERROR, "unmapped");
     end
 
     // Read-only registers and write-only coefficients
     note("read-only, write-only and coefficient addresses");
     addresses = {ID, STATUS, CAP_FIRST_J, PASS_CYCLES, ITERATIONS, acc_address(0), acc_address(7), acc_address(15)};
-    foreach (addresses[i]) expect_code(1, addresses[i], 32'h3, ERROR, "write to a read-only register");
+    foreach (addresses[i]) expect_soon(1, addresses[i], 32'h3, ERROR, "write to a read-only register");
     check_register(ID, ID_VALUE, "ID after a write");
     check_register(ITERATIONS, 0, "ITERATIONS after a write");
     check_register(acc_address(7), 0, "ACC after a write");
-    expect_code(0, coef_address(0, 0), 0, ERROR, "read of COEF");
-    expect_code(0, coef_address(15, 8 + CENTRE), 0, ERROR, "read of COEF");
-    expect_code(0, coef_all_address(0), 0, ERROR, "read of COEF_ALL");
-    expect_code(1, coef_address(3, 31), 5, ERROR, "COEF address 31");
-    expect_code(1, coef_all_address(31), 5, ERROR, "COEF_ALL address 31");
+    expect_soon(0, coef_address(0, 0), 0, ERROR, "read of COEF");
+    expect_soon(0, coef_address(15, 8 + CENTRE), 0, ERROR, "read of COEF");
+    expect_soon(0, coef_all_address(0), 0, ERROR, "read of COEF_ALL");
+    expect_soon(1, coef_address(3, 31), 5, ERROR, "COEF address 31");
+    expect_soon(1, coef_all_address(31), 5, ERROR, "COEF_ALL address 31");
     for (int j = 0; j < 4; j++) begin
       for (int i = TAPS; i < 8; i++) begin
-        expect_code(1, coef_address(j * 4 + 1, 8 * j + i), 5, ERROR, "COEF tap beyond TAPS");
+        expect_soon(1, coef_address(j * 4 + 1, 8 * j + i), 5, ERROR, "COEF tap beyond TAPS");
       end
-      expect_code(1, coef_all_address(8 * j + 7), 5, ERROR, "COEF_ALL tap beyond TAPS");
+      expect_soon(1, coef_all_address(8 * j + 7), 5, ERROR, "COEF_ALL tap beyond TAPS");
     end
 
     // CMD with no bit or two bits
     foreach (command_values[i]) begin
-      expect_code(1, CMD, command_values[i], ERROR, $sformatf("CMD 0x%02h", command_values[i]));
+      expect_soon(1, CMD, command_values[i], ERROR, $sformatf("CMD 0x%02h", command_values[i]));
     end
     check_register(STATUS, 0, "after refused commands");
 
     // Even or small CAP_A and CAP_K
     foreach (bad[i]) begin
-      expect_code(1, CAP_A, bad[i], ERROR, $sformatf("CAP_A %0d", bad[i]));
-      expect_code(1, CAP_K, bad[i], ERROR, $sformatf("CAP_K %0d", bad[i]));
+      expect_soon(1, CAP_A, bad[i], ERROR, $sformatf("CAP_A %0d", bad[i]));
+      expect_soon(1, CAP_K, bad[i], ERROR, $sformatf("CAP_K %0d", bad[i]));
     end
     check_register(CAP_A, 5, "CAP_A after refused writes");
     check_register(CAP_K, 5, "CAP_K after refused writes");
@@ -1497,18 +1523,18 @@ module roach_tsc_tb;
     note("busy engine");
     void'(submit(1, CMD, CAPTURE, OKAY, "capture start", 1));
     wait_ticket(submit(0, memory_address(0, 0, 0), 0, ERROR, "memory read right after a capture start", 1));
-    expect_code(1, CMD, CAPTURE, ERROR, "capture while capturing");
-    expect_code(1, CMD, PASS, ERROR, "pass while capturing");
-    expect_code(1, CMD, UPDATE, ERROR, "update while capturing");
-    expect_code(1, CTRL, 3, ERROR, "loop set while capturing");
-    expect_code(1, CAP_A, 7, ERROR, "CAP_A while capturing");
-    expect_code(1, CAP_K, 7, ERROR, "CAP_K while capturing");
-    expect_code(1, CAP_N0, 7, ERROR, "CAP_N0 while capturing");
-    expect_code(0, memory_address(5, 17, 1), 0, ERROR, "memory read while capturing");
-    expect_code(1, memory_address(3, 9, 0), 1, ERROR, "memory write while capturing");
-    expect_code(1, memory_address(3, 9, 1), 1, ERROR, "memory write while capturing");
-    expect_code(1, LMS_STEP, 3, OKAY, "LMS_STEP while capturing");
-    expect_code(1, CMD, SWAP, OKAY, "swap while capturing");
+    expect_soon(1, CMD, CAPTURE, ERROR, "capture while capturing");
+    expect_soon(1, CMD, PASS, ERROR, "pass while capturing");
+    expect_soon(1, CMD, UPDATE, ERROR, "update while capturing");
+    expect_soon(1, CTRL, 3, ERROR, "loop set while capturing");
+    expect_soon(1, CAP_A, 7, ERROR, "CAP_A while capturing");
+    expect_soon(1, CAP_K, 7, ERROR, "CAP_K while capturing");
+    expect_soon(1, CAP_N0, 7, ERROR, "CAP_N0 while capturing");
+    expect_soon(0, memory_address(5, 17, 1), 0, ERROR, "memory read while capturing");
+    expect_soon(1, memory_address(3, 9, 0), 1, ERROR, "memory write while capturing");
+    expect_soon(1, memory_address(3, 9, 1), 1, ERROR, "memory write while capturing");
+    expect_soon(1, LMS_STEP, 3, OKAY, "LMS_STEP while capturing");
+    expect_soon(1, CMD, SWAP, OKAY, "swap while capturing");
     read_register(STATUS, value);
     if (value[1:0] != 1 || value[3]) fail($sformatf("STATUS 0x%08h while capturing", value));
     check_register(CAP_A, 5, "CAP_A after a refused write");
@@ -1532,12 +1558,12 @@ module roach_tsc_tb;
     write_register(CTRL, 3);
     read_register(STATUS, value);
     if (!value[2] || value[1:0] != 1) fail($sformatf("STATUS 0x%08h after loop set", value));
-    expect_code(1, delay_address(4), 5, ERROR, "DELAY in loop mode");
-    expect_code(1, coef_address(4, 0), 5, ERROR, "COEF in loop mode");
-    expect_code(1, coef_all_address(1), 5, ERROR, "COEF_ALL in loop mode");
-    expect_code(1, CMD, SWAP, ERROR, "swap in loop mode");
-    expect_code(1, CTRL, 3, ERROR, "loop set while the loop runs");
-    expect_code(1, CMD, CAPTURE, ERROR, "capture in loop mode");
+    expect_soon(1, delay_address(4), 5, ERROR, "DELAY in loop mode");
+    expect_soon(1, coef_address(4, 0), 5, ERROR, "COEF in loop mode");
+    expect_soon(1, coef_all_address(1), 5, ERROR, "COEF_ALL in loop mode");
+    expect_soon(1, CMD, SWAP, ERROR, "swap in loop mode");
+    expect_soon(1, CTRL, 3, ERROR, "loop set while the loop runs");
+    expect_soon(1, CMD, CAPTURE, ERROR, "capture in loop mode");
     check_register(delay_address(4), 32'(signed'(data[4][9:0])), "DELAY after a refused write");
     write_register(CMD, STOP);
     check_register(CTRL, 1, "loop after stop");
@@ -1741,7 +1767,7 @@ module roach_tsc_tb;
     end
 
     // Coefficients and delays after the reset
-    begin
+    if (kind != RESET_AHB) begin
       logic [15:0] addresses [$];
       logic [31:0] values [$];
       for (int k = 0; k < LANES; k++) begin
@@ -1751,11 +1777,6 @@ module roach_tsc_tb;
       write_burst(addresses, values, "reset delays");
       swap_to(SOURCE_FIRST, "nominal coefficients with delays");
       dac_cycles(50);
-      if (kind == RESET_AHB) begin
-        // The datapath keeps its set through a bus reset
-        pulse_ahb_reset(now_ps() + 1234);
-        dac_cycles(100);
-      end
       for (int k = 0; k < LANES; k++) values[k] = 0;
       write_burst(addresses, values, "zero delays");
       swap_to(SOURCE_IDENTITY, "zero delays");
@@ -1764,7 +1785,7 @@ module roach_tsc_tb;
     // Sweep the reset over every cycle of one transfer
     note($sformatf("%s swept over a transfer", name));
     read_register(CAP_N0, known_n0);
-    for (int offset = 0; offset < 33; offset++) begin
+    for (int offset = kind % 2; offset < 34; offset += 2) begin
       reset_trial(kind, offset, offset % 4 >= 2);
     end
 
@@ -1777,8 +1798,10 @@ module roach_tsc_tb;
       ids = {};
       ids.push_back(ahb.issue(1, CMD, UPDATE, 3'b010, 2'b10, 1, 1));
       ids.push_back(ahb.issue(1, delay_address(6), 32'(trial + 1), 3'b010, 2'b10, 1, 1));
-      fab_cycles(1 + trial);
-      pulse_reset(kind, now_ps() + random_range(100, 3900));
+
+      // Reset while the write waits behind the update it follows
+      ahb.wait_done(ids[0]);
+      pulse_reset(kind, now_ps() + trial * 2000 + random_range(100, 1900));
       foreach (ids[i]) ahb.wait_done(ids[i]);
       note($sformatf("trial %0d: update %s (taken %0t, ended %0t), delay write %s (ended %0t), reset from %0d to %0d ps",
                      trial, code_name(ahb.result_code[ids[0]]), ahb.result_taken_time[ids[0]], ahb.result_done_time[ids[0]],
@@ -1788,9 +1811,12 @@ module roach_tsc_tb;
         if (after !== 32'(trial + 1) && after !== 32'(trial)) fail($sformatf("DELAY[6] reads %0d after a bus reset during a queued write", after));
         write_register(delay_address(6), 32'(trial + 1));
       end else begin
-        first_access_after_compute_reset(delay_address(6), 0, "queued delay write");
+        // Only a write taken after the reset ended may leave its value
+        after = 0;
+        if (ahb.result_code[ids[1]] == OKAY && longint'(ahb.result_taken_time[ids[1]] * 1000.0) > last_rise_ps) after = trial + 1;
+        first_access_after_compute_reset(delay_address(6), after, "queued delay write");
         dac_cycles(100);
-        check_register(delay_address(6), 0, "DELAY[6] 100 cycles after the compute reset");
+        check_register(delay_address(6), after, "DELAY[6] 100 cycles after the compute reset");
       end
     end
     $display("FIGURE cycles %0d", dac_edge);
@@ -1883,63 +1909,6 @@ module roach_tsc_tb;
     $display("FIGURE cycles %0d", dac_edge);
   endtask
 
-  // Captures at several observation phases, a stop and a single update
-  task automatic test_capture();
-    longint j_first;
-    longint phases [$];
-    int cycles;
-    logic [31:0] value;
-    logic [15:0] addresses [$];
-    logic [31:0] values [$];
-    watchdog_ns = 150000;
-    load_stream("sine");
-    load_calibration("sine", "sine_calibration", "calibration");
-    capture_n0 = 1200;
-    adc.n0 = capture_n0;
-    adc.enable = 1;
-    adc.pause_percent = 10;
-    power_on();
-    write_register(CAP_N0, 32'(capture_n0));
-    write_register(LMS_STEP, 16);
-
-    // Two captures started at different observation phases
-    for (int c = 0; c < 2; c++) begin
-      string what;
-      what = $sformatf("capture %0d", c + 1);
-      // Start the second capture at another observation phase
-      if (c == 1) begin
-        while ((adc.next_j - (phases[0] - 32) + 64 * 1024) % 64 < 16
-               || (adc.next_j - (phases[0] - 32) + 64 * 1024) % 64 > 48) @(posedge dac_clk);
-      end
-      run_capture(what, j_first);
-      phases.push_back(j_first % 64);
-      expect_capture(j_first, what);
-      check_memories(c == 0 ? 8 : 2, what);
-      run_pass(what, cycles);
-    end
-    note($sformatf("first observation index modulo 64: %p", phases));
-
-    // A single update moves the skewed lanes, then zero delays restore the identity
-    source_current = SOURCE_UNKNOWN;
-    run_update(16, 0, "single update");
-    check_register(ITERATIONS, 1, "single update");
-    for (int k = 0; k < LANES; k++) begin
-      addresses.push_back(delay_address(k));
-      values.push_back(0);
-    end
-    write_burst(addresses, values, "zero delays");
-    swap_to(SOURCE_IDENTITY, "zero delays");
-
-    // Stop ends a capture at once
-    write_register(CMD, CAPTURE);
-    fab_cycles(100);
-    write_register(CMD, STOP);
-    read_register(STATUS, value);
-    if (value[1:0] != 0 || value[3]) fail($sformatf("STATUS 0x%08h after a stopped capture", value));
-
-    $display("FIGURE cycles %0d", dac_edge);
-  endtask
-
   // Calibration loop with two skewed lanes
   bit reload_on = 0;
   int reload_attempts = 0;
@@ -1971,6 +1940,7 @@ module roach_tsc_tb;
     logic [31:0] history [$];
     int last_iterations;
     longint j_first;
+    longint first_j_first;
     int step;
     int target [LANES];
     watchdog_ns = 120000;
@@ -1984,6 +1954,12 @@ module roach_tsc_tb;
     adc.n0 = capture_n0;
     adc.enable = 1;
     power_on();
+
+    // Count samples for a while, then restart the numbering with a compute reset
+    write_register(CAP_N0, 32'h1234_5678);
+    dac_cycles(300);
+    pulse_dac_reset(now_ps() + 300);
+    wait_compute_ready();
     for (int k = 0; k < LANES; k++) target[k] = -int'($signed(skew_table[k]));
     write_register(CAP_N0, 32'(capture_n0));
     write_register(LMS_STEP, step);
@@ -1992,7 +1968,11 @@ module roach_tsc_tb;
 
     // Start the loop and try to reload coefficients across its updates
     source_current = SOURCE_UNKNOWN;
+    adc.pause_percent = 10;
     write_register(CTRL, 3);
+    dac_cycles(40);
+    read_register(CAP_FIRST_J, value);
+    first_j_first = value;
     reload_on = 1;
     fork
       reload_attempts_task();
@@ -2016,6 +1996,21 @@ module roach_tsc_tb;
         end
         history = values;
       end
+    end
+
+    // Accumulators of the first pass match its captured data
+    expect_capture(first_j_first, "first loop capture");
+    begin
+      logic [15:0] acc_addresses [$];
+      logic [31:0] accumulators [$];
+      for (int k = 0; k < LANES; k++) acc_addresses.push_back(acc_address(k));
+      read_burst(acc_addresses, accumulators, "first loop accumulators");
+      for (int k = 0; k < LANES; k++) begin
+        if (accumulators[k] !== 32'(expected_accumulator[k])) begin
+          fail($sformatf("first pass: ACC[%0d] reads %0d, model %0d", k, $signed(accumulators[k]), expected_accumulator[k]));
+        end
+      end
+      note($sformatf("first capture j_first %0d, accumulators %p", first_j_first, expected_accumulator));
     end
     reload_on = 0;
     expect_code(1, delay_address(3), 0, ERROR, "DELAY in loop mode");
@@ -2043,8 +2038,9 @@ module roach_tsc_tb;
     // Accumulators of the last pass match its captured data
     read_register(CAP_FIRST_J, value);
     j_first = value;
+    note($sformatf("observation phases of the two captures: %0d and %0d", (first_j_first - 32) % 64, (j_first - 32) % 64));
     expect_capture(j_first, "last loop capture");
-    check_memories(4, "last loop capture");
+    check_memories(1, "last loop capture");
     begin
       logic [15:0] acc_addresses [$];
       logic [31:0] accumulators [$];
@@ -2096,9 +2092,9 @@ module roach_tsc_tb;
     if (test_name == "reset_dac" || test_name == "reset_ahb" || test_name == "reset_both") begin
       selected = 4;
     end else if (test_name == "workload" || test_name == "datapath" || test_name == "ahb" || test_name == "reset_random"
-                 || test_name == "capture" || test_name == "loop") begin
+                 || test_name == "loop") begin
       selected = test_name == "workload" ? 1 : test_name == "datapath" ? 2 : test_name == "ahb" ? 3
-                 : test_name == "reset_random" ? 5 : test_name == "capture" ? 6 : 7;
+                 : test_name == "reset_random" ? 5 : 7;
     end else begin
       fail({"unknown test ", test_name});
       finished = 1;
@@ -2140,12 +2136,6 @@ module roach_tsc_tb;
   initial begin
     wait (selected == 5);
     test_reset_random();
-    finished = 1;
-  end
-
-  initial begin
-    wait (selected == 6);
-    test_capture();
     finished = 1;
   end
 

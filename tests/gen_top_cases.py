@@ -111,7 +111,7 @@ def override(rng, common, k, count, whole_branch=True):
 
 def workload_set(rng):
     common = perturbed(rng, 48)
-    sets = [override(rng, common, k, 1, False) for k in range(LANES)]
+    sets = [[row[:] for row in common] for _ in range(LANES)]
     delays = [rng.randint(-512, 511) for _ in range(LANES)]
     return sets, delays
 
@@ -121,7 +121,7 @@ def set_a(rng):
     sets = []
     delays = []
     for k in range(LANES):
-        coefficients = override(rng, common, k, 2)
+        coefficients = override(rng, common, k, 1, False)
         delay = rng.randint(-512, 511)
         if k == 0:
             coefficients[0] = [0] * TAPS
@@ -279,7 +279,9 @@ def main():
         writes = 0
         for j in range(4):
             for i in range(TAPS):
-                writes += 1 + sum(1 for k in range(1, LANES) if sets[k][j][i] != sets[0][j][i])
+                values = [sets[k][j][i] for k in range(LANES)]
+                common = max(values, key=values.count)
+                writes += 1 + sum(1 for value in values if value != common)
         print("set %s: %d coefficient writes" % (name, writes))
 
     # Corner coverage of set A

@@ -47,6 +47,10 @@ module ahb_master (
   int protocol_errors = 0;
   int wait_min = 1000;
   int wait_max = -1;
+  int okay_wait_min = 1000;
+  int okay_wait_max = -1;
+  int error_wait_min = 1000;
+  int error_wait_max = -1;
   int transfers_done = 0;
   int hang_limit = 2000;
   event done_event;
@@ -79,6 +83,14 @@ module ahb_master (
       transfers_done++;
       if (waits < wait_min) wait_min = waits;
       if (waits > wait_max) wait_max = waits;
+    end
+    if (code == OKAY) begin
+      if (waits < okay_wait_min) okay_wait_min = waits;
+      if (waits > okay_wait_max) okay_wait_max = waits;
+    end
+    if (code == ERROR) begin
+      if (waits < error_wait_min) error_wait_min = waits;
+      if (waits > error_wait_max) error_wait_max = waits;
     end
   endfunction
 

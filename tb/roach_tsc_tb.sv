@@ -1254,7 +1254,6 @@ module roach_tsc_tb;
     longint j_first;
     int cycles;
     int latency;
-    logic [31:0] value;
     real rate;
     watchdog_ns = 60000;
     load_stream("random");
@@ -1304,7 +1303,6 @@ module roach_tsc_tb;
   task automatic test_datapath();
     int latency;
     longint frozen_before;
-    logic [31:0] value;
     int ids [$];
     watchdog_ns = 60000;
     load_stream("random");
@@ -1380,7 +1378,6 @@ module roach_tsc_tb;
     logic [15:0] addresses [$];
     logic [31:0] data [$];
     int ids [$];
-    int code;
     logic [15:0] unmapped [$];
     int ticket;
     int command_values [6] = '{0, 3, 5, 12, 17, 31};
@@ -1583,7 +1580,6 @@ module roach_tsc_tb;
     logic [31:0] values [$];
     logic [63:0] words [$];
     int rows [$];
-    logic [31:0] value;
     logic [31:0] staged;
 
     // Whole words, low half first
@@ -1720,9 +1716,7 @@ module roach_tsc_tb;
   // Each reset in mid-traffic with a capture running, then swept over a transfer
   task automatic test_reset_sweep(int kind);
     string name;
-    longint j_first;
     logic [31:0] value;
-    int cycles;
     name = kind == RESET_DAC ? "compute reset" : kind == RESET_AHB ? "bus reset" : "both resets";
     watchdog_ns = 40000;
     load_stream("random");
@@ -1841,9 +1835,6 @@ module roach_tsc_tb;
   endtask
 
   task automatic test_reset_random();
-    logic [31:0] value;
-    longint j_first;
-    int cycles;
     watchdog_ns = 120000;
     load_stream("random");
     load_configuration("reset");
@@ -2101,8 +2092,9 @@ module roach_tsc_tb;
     end
     wait (finished);
     errors += ahb.protocol_errors;
-    note($sformatf("%0d outputs checked, %0d transfers, wait states %0d to %0d, %0d errors",
-                   outputs_checked, ahb.transfers_done, ahb.wait_min, ahb.wait_max, errors));
+    note($sformatf("%0d outputs checked, %0d transfers, %0d errors", outputs_checked, ahb.transfers_done, errors));
+    if (ahb.okay_wait_max >= 0) note($sformatf("OKAY after %0d to %0d wait states", ahb.okay_wait_min, ahb.okay_wait_max));
+    if (ahb.error_wait_max >= 0) note($sformatf("ERROR after %0d to %0d wait states", ahb.error_wait_min, ahb.error_wait_max));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

@@ -27,7 +27,7 @@ First review
        every pass until d clamps at 511.
      - The sign of d (positive delays the output), of e and of the update
        (d moves with the sign of its accumulator) are fixed in LMS update.
-     - model test ``test_offset_lane_converges``; top bench ``test=converge``
+     - model test ``test_offset_and_skewed_lanes_converge``; top bench ``test=loop``
    * - R2
      - high
      - A reference paired with the output sample of the same index ignores
@@ -35,15 +35,15 @@ First review
        word to a clamp.
      - The reference for output sample n is taken around input sample n - c
        and compared as f - 8r, with a central slope sign.
-     - model test ``test_no_skew_stays_near_zero``; top bench
-       ``test=converge``
+     - model test ``test_lane_without_skew_stays_at_zero``; top bench
+       ``test=loop``
    * - R3
      - high
      - An LMS swap lands inside a coefficient reload and activates a set
        that nobody programmed.
      - Coefficient and delay writes are refused with ERROR while the loop
        runs. Shadows written before the loop become active at the next swap.
-     - top bench ``test=ahb`` (reload attempted in loop mode)
+     - top bench ``test=loop`` (187 coefficient writes refused across an update)
    * - R4
      - medium
      - A memory read right after a capture start used a stale busy bit and
@@ -64,7 +64,7 @@ First review
        bus, so a NONSEQ in the first cycle after HRESETn rose was lost.
      - ``ahb_hresetn`` is used directly as a synchronous reset, with
        ``ahb_hreadyout`` high while it is low.
-     - top bench ``test=fab_reset`` (access in the first cycle after reset)
+     - top bench ``test=reset_ahb`` (access in the first cycle after reset)
    * - R7
      - high
      - After a fabric reset alone, an old acknowledge completed the next
@@ -72,16 +72,17 @@ First review
      - Transfer tag, request only while the synchronized acknowledge is low,
        compute half cleared by the synchronized fabric reset, and each side
        waits for the other to be idle after its own reset.
-     - top bench ``test=fab_reset``, ``test=reset_sweep``; handshake
-       property check in ``tests/cdc``
+     - top bench ``test=reset_ahb``; handshake property check in
+       ``tests/cdc`` (the post-reset wait removed fails it)
    * - R8
      - medium
      - A synchronous reset did not reach flops behind a closed clock gate,
        so accumulators kept old values after ``dac_rst_n`` alone.
      - ``clock_gate`` opens while its domain's synchronized reset is
        asserted.
-     - top bench ``test=dac_reset``; sign-off gate simulation from all ones
-       (not run yet)
+     - top bench ``test=reset_dac`` (reset values after a compute reset
+       with the engine busy); sign-off gate simulation from all ones (not
+       run yet)
    * - R9
      - medium
      - A refused access completed in one cycle, and the next transfer's
@@ -144,8 +145,8 @@ Second review
      - For every TAPS the nominal set is centred on tap c = (TAPS - 1) / 2
        rounded down, so d = 0 returns x(n - c) exactly, and the reference is
        2 x(n - c) with a central slope.
-     - model test ``test_locked_tone_stays_at_zero``; top bench
-       ``test=converge``
+     - model test ``test_locked_sine_of_period_sixteen_keeps_every_lane_at_zero``; top bench
+       ``test=loop``
    * - S2
      - medium
      - An observation index counted from the capture start gives one n0 that
@@ -154,7 +155,9 @@ Second review
      - Input and observation samples are counted from the compute reset. A
        start selects a future sample, stores its reference and skips every
        observation before the one that shows it.
-     - model test ``test_capture_start_phase``; top bench ``test=capture``
+     - model test ``test_two_start_phases_give_consistent_accumulators``; top bench
+       ``test=loop`` (captures at observation phases 60 and 20, n0 below
+       zero) and ``test=workload`` (CAP_FIRST_J against the start rule)
    * - S3
      - medium
      - A compute reset cleared the read data of an acknowledged transfer
@@ -163,5 +166,6 @@ Second review
      - The address, write data, direction, read data and error registers of
        the crossing have no reset and load only for a new transfer through a
        data enable.
-     - top bench ``test=reset_sweep``; handshake property check in
-       ``tests/cdc``
+     - top bench ``test=reset_dac`` (reset swept over a transfer);
+       handshake property check in ``tests/cdc`` (answer data reset by
+       the compute reset fails it)

@@ -204,10 +204,13 @@ of a transfer at a rising edge of ``fab_clk`` at which ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a
 zero-wait OKAY response.
 
-Every accepted transfer crosses to the compute domain on a four-phase
-handshake, so the data phase has wait states with ``ahb_hreadyout`` low. The
+Every accepted transfer of the right size and alignment crosses to the
+compute domain on a four-phase handshake, so the data phase has wait states
+with ``ahb_hreadyout`` low. A transfer of another size or alignment, and any
+transfer while the slave sees the compute domain in reset, is answered with
+ERROR by the slave itself without wait states. The
 number of wait states depends on the clock phases and is typically 3 to 5
-cycles of ``fab_clk``. The data phase ends in one of two ways.
+cycles of ``fab_clk`` for OKAY and one more for ERROR. The data phase ends in one of two ways.
 
 * OKAY: one cycle with ``ahb_hreadyout`` high and ``ahb_hresp`` low. For a
   read, ``ahb_hrdata`` holds the data in that cycle.

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run that decided something. Times are in ps, areas in um2,
+and slack is at SS with ideal clocks and placement parasitics unless the
+stage says otherwise. Hold is the worst hold slack at SS. Overflow and DRC
+are given once global and detailed routing have run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - tile-taps4-place
+     - farrow_tile
+     - placement
+     - 0 (worst +2.9)
+     - 0
+     - -11.2
+     - not run
+     - not run
+     - 2,349 cells, 45.8 x 90.5 die
+     - ``tile_taps.rst``
+   * - tile-taps5-place
+     - farrow_tile
+     - placement
+     - 0 (worst +0.4)
+     - 0
+     - -11.1
+     - not run
+     - not run
+     - 3,053 cells, 51.1 x 101.0 die
+     - ``tile_taps.rst``, ``farrow_tile/``
+   * - top-place-1
+     - roach_tsc
+     - placement
+     - 0 (worst +9.6)
+     - 0
+     - -135.3
+     - not run
+     - not run
+     - see ``roach_tsc/``
+     - ``top_place.rst``

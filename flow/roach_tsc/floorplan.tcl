@@ -133,14 +133,13 @@ dict for {bank inst} $srams {
 }
 
 # Keep top logic out of the channels
-# The blockages are soft, so the global placer leaves the channels to the
-# clock tree and repeaters that the later steps put there.
+# The blockages are hard, because the placer fills soft ones. The clock
+# tree step places its channel buffers by script.
 proc block_channel {x1 y1 x2 y2} {
   global block dbu
-  set blockage [odb::dbBlockage_create $block \
+  odb::dbBlockage_create $block \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-  $blockage setSoft
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
 set row_top [expr {$array_bottom + $tile_height}]
 block_channel $array_left $row_top $core_right [expr {$array_bottom + $row_pitch}]

@@ -1,0 +1,69 @@
+# Roach-TSC top placement
+
+source flow/roach_tsc/setup.tcl
+source flow/roach_tsc/fanout_trees.tcl
+read_db $build/4_pdn.odb
+read_sdc constraints/roach_tsc.func.sdc
+
+# Wire estimates
+# Top nets longer than a few cells run on M4 to M7, and the clock on M5.
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+set_wire_rc -clock -layer M5
+set_routing_layers -signal ${top_min_routing_layer}-${top_max_routing_layer}
+
+# Keep repair to LVT cells without scan twins or clock gates
+apply_dont_use
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
+# Remove the synthesis buffers
+# Their trees were grouped without locations, so placement and repair build
+# them again.
+remove_buffers
+
+# Place globally, driven by timing
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# Legalize once with a long reach
+# The global placer leaves a few hundred cells in the channel blockages,
+# where the nearest rows lie across a tile, up to 110 um away.
+set channel_reach {40 110}
+detailed_placement -max_displacement $channel_reach
+
+# Soften the channel blockages
+# The logic is placed, so from here on only buffers enter the channels:
+# repeaters to the bottom row's inputs and the top row's outputs sit there.
+# Soft blockages also let the taps in the channel rows pass the placement
+# check.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  $blockage setSoft
+}
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# Drive the high fanout nets through trees built by location
+# repair_design buffers a net along its Steiner tree, which chains the
+# buffers of a reset or select reaching across the die.
+build_fanout_trees 48 16 8 BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L 8 200
+
+# Repair slew, load and long wires
+estimate_parasitics -placement
+repair_design
+
+# Repair setup, with SLVT where LVT falls short
+unset_dont_use $slvt_cells
+detailed_placement -max_displacement $channel_reach
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+detailed_placement -max_displacement $channel_reach
+optimize_mirroring
+
+check_placement -verbose
+
+# Connect the supplies of the new buffers
+global_connect
+
+# Write the checkpoint
+write_db $build/5_place.odb
+write_def $build/5_place.def

@@ -162,7 +162,8 @@ top-clean:
 SIGNOFF ?= signoff
 GATE_ENV := env TILE_THREADS=$(TILE_THREADS) TOP_THREADS=$(TOP_THREADS)
 TILE_SIGNOFF_CHECKS ?= lock,design,bench,mutants
-TOP_SIGNOFF_CHECKS ?= lock,design,bench
+TOP_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 8
 
 .PHONY: test model-test bench-tile bench-top tile-gate early-tile early-top
 
@@ -170,10 +171,10 @@ model-test:
 	python3 -m pytest -q model
 
 bench-tile:
-	$(SIGNOFF) run signoff/farrow_tile.toml --only $(TILE_SIGNOFF_CHECKS) --out build/signoff/ci_farrow_tile
+	$(SIGNOFF) run signoff/farrow_tile.toml --only $(TILE_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_farrow_tile
 
 bench-top:
-	$(SIGNOFF) run signoff/roach_tsc.toml --only $(TOP_SIGNOFF_CHECKS) --out build/signoff/ci_roach_tsc
+	$(SIGNOFF) run signoff/roach_tsc.toml --only $(TOP_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_roach_tsc
 
 # Gate the placed tile on constraints, supplies and placement
 # Shift mode is read for unmatched objects only: OpenSTA passes no edge through

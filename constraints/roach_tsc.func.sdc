@@ -92,14 +92,19 @@ set_false_path -hold -from $scan_mode_inputs
 
 # Scan chains
 # Chains 0 to 18 run on dac_clk and chain 19 on fab_clk. They are idle in
-# functional operation, so their ports only have to fit within the cycle.
+# functional operation, and their budgets leave the tester a third of a
+# compute cycle.
 set scan_dac_inputs {}
 set scan_dac_outputs {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend scan_dac_inputs [get_ports "scan_in\[$chain\]"]
   lappend scan_dac_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$dac_outside 0 $scan_dac_inputs
-set_output_delay {*}$dac_outside 0 $scan_dac_outputs
-set_input_delay {*}$fab_outside 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$fab_outside 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$dac_outside -max 300 $scan_dac_inputs
+set_input_delay {*}$dac_outside -min 0 $scan_dac_inputs
+set_output_delay {*}$dac_outside -max 300 $scan_dac_outputs
+set_output_delay {*}$dac_outside -min 0 $scan_dac_outputs
+set_input_delay {*}$fab_outside -max 1000 [get_ports {scan_in[19]}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fab_outside -max 1000 [get_ports {scan_out[19]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[19]}]

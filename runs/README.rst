@@ -39,13 +39,23 @@ are given once global and detailed routing have run.
      - not run
      - 3,053 cells, 51.1 x 101.0 die
      - ``tile_taps.rst``, ``farrow_tile/``
-   * - top-place-1
+   * - top-place-standin
      - roach_tsc
-     - placement
+     - placement, 4-tap stand-in tile view
      - 0 (worst +9.6)
      - 0
      - -135.3
      - not run
      - not run
-     - see ``roach_tsc/``
+     - not recorded
      - ``top_place.rst``
+   * - top-place-taps5
+     - roach_tsc
+     - placement
+     - -11.3
+     - -11.3
+     - +23.9 (FF -14.4)
+     - not run
+     - not run
+     - 597.5 x 304.6 die, 52.4%
+     - ``top_place.rst``, ``roach_tsc/``

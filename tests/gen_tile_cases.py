@@ -69,6 +69,19 @@ class Stimulus:
             self.write(addresses[index], values[index])
             self.stream(spacing)
 
+    def unlike_shadow(self, address):
+        branch, tap = divmod(address, 8)
+        if address == model.DELAY_ADDRESS:
+            held = self.tile.shadow["delay"]
+        elif tap < self.taps:
+            held = self.tile.shadow["coefficients"][branch][tap]
+        else:
+            held = None
+        value = self.random.randint(-512, 511)
+        while value == held:
+            value = self.random.randint(-512, 511)
+        return value
+
     def random_set(self, limit=512):
         return [[self.random.randint(-limit, limit - 1) for _ in range(self.taps)] for _ in range(4)]
 
@@ -304,6 +317,23 @@ def case_config(taps):
             stimulus.cycle(swap=1)
             stimulus.stream(2)
         stimulus.write(address, 0)
+
+    # Walk the addresses with cfg_write low
+    # Each cycle offers data unlike the shadow, so a register that loads without cfg_write
+    # changes the set taken by the next swap. The second swap catches a load at the swap edge.
+    stimulus.note("random set with delay -480 active before the walks")
+    stimulus.write_set(stimulus.random_set(), -480)
+    stimulus.cycle(swap=1)
+    stimulus.stream(12)
+    for run in (1, 0):
+        stimulus.note("address walk with cfg_write low and run %d, then two swaps" % run)
+        for address in range(32):
+            for _ in range(3):
+                stimulus.cycle(run=run, address=address, data=stimulus.unlike_shadow(address))
+        stimulus.cycle(swap=1, address=model.DELAY_ADDRESS, data=stimulus.unlike_shadow(model.DELAY_ADDRESS))
+        stimulus.stream(14)
+        stimulus.cycle(swap=1)
+        stimulus.stream(14)
     stimulus.flush()
     return stimulus
 

@@ -407,8 +407,9 @@ TAPS   Cells at          Area (um2)   Result
 
 The counts come from the flow's synthesis stage (``make tile-synth``) and the
 placed figures from ``make tile-place``. The top's own logic synthesizes to
-about 12,100 cells with the tiles and SRAMs as black boxes, against the
-planned 14,000. The sign-off settings for the cell count (50,000 for the tile
+17,168 cells in the flow (``make top-synth``), with the tiles and SRAMs as
+black boxes, against the planned 14,000. Most of the difference is flops,
+which take about three cells each with their reset and enable logic. The sign-off settings for the cell count (50,000 for the tile
 and 28,000 for the top's own cells) are twice the planned sizes, and the
 size check allows 1.5 times the setting.
 
@@ -441,8 +442,9 @@ Top floorplan
 The top's outline is about 2:1. Its starting utilization counts the tiles,
 the SRAMs and the standard cells over the core, as the flow's own utilization
 does. With sixteen tiles of 5,158 um2, eight SRAMs of 702 um2 and about
-2,000 um2 of the top's own cells, 52% gives a core of about 173,000 um2, or
-about 588 x 294 um.
+2,600 um2 of the top's own cells, 52% gives a core of about 174,000 um2. The
+floorplan script derives it as 588.8 x 295.9 um inside a die of
+597.5 x 304.6 um.
 
 * The sixteen tiles stand in two rows of eight, all R0, 12 um apart. Column c
   holds lanes 2c (top row) and 2c + 1 (bottom row), so each sample lane enters

@@ -1231,6 +1231,8 @@ module roach_tsc_tb;
       delay_addresses.push_back(delay_address(k));
       acc_addresses.push_back(acc_address(k));
     end
+    write_register(LMS_STEP, 32'(step), what);
+    write_register(LMS_THRESH, 32'(threshold), what);
     read_burst(delay_addresses, old_delays, what);
     read_burst(acc_addresses, accumulators, what);
     operate(1, CMD, UPDATE, OKAY, {what, ": CMD update"}, code, unused);
@@ -1260,7 +1262,7 @@ module roach_tsc_tb;
     load_configuration("workload");
     load_expected(0, "workload_random");
     load_calibration("random", "random_workload", "workload");
-    capture_n0 = 1000;
+    capture_n0 = 1001;
     adc.n0 = capture_n0;
     adc.enable = 1;
     adc.pause_percent = 10;
@@ -1277,6 +1279,8 @@ module roach_tsc_tb;
     count_throughput = 1;
     $display("FIGURE power_window_start_ns %0d", now_ps() / 1000);
     run_capture("workload capture", j_first);
+    note($sformatf("workload capture: first kept pair has phase %0d", wrap32(capture_n0 + capture_a * j_first) % LANES));
+    if (wrap32(capture_n0 + capture_a * j_first) % 2 == 0) fail("workload capture: first kept pair has an even phase");
     expect_capture(j_first, "workload capture");
     check_memories(2, "workload capture");
     run_pass("workload pass", cycles);
@@ -1296,6 +1300,26 @@ module roach_tsc_tb;
     source_current = SOURCE_UNKNOWN;
     run_update(1, 100, "workload update");
     check_register(ITERATIONS, 1, "workload update");
+
+    // Set the threshold to the magnitude of one accumulator with the most bits, bit 4 among them
+    begin
+      int threshold;
+      int best;
+      threshold = 0;
+      best = -1;
+      for (int k = 0; k < LANES; k++) begin
+        int magnitude;
+        magnitude = expected_accumulator[k] < 0 ? -expected_accumulator[k] : expected_accumulator[k];
+        if (magnitude[4] && $countones(magnitude) > best) begin
+          best = $countones(magnitude);
+          threshold = magnitude;
+        end
+      end
+      if (best < 0) fail("workload pass: no accumulator has bit 4 of its magnitude set");
+      note($sformatf("second update with LMS_THRESH %0d", threshold));
+      run_update(2, threshold, "workload update at an accumulator");
+      check_register(ITERATIONS, 2, "second workload update");
+    end
     $display("FIGURE cycles %0d", dac_edge);
   endtask
 
@@ -1368,6 +1392,17 @@ module roach_tsc_tb;
     // A swap with no shadow changed leaves the outputs alone
     write_register(CMD, SWAP);
     dac_cycles(100);
+
+    // Set C, the first Horner product on a carry boundary in most samples
+    source_current = SOURCE_UNKNOWN;
+    load_stream("carry");
+    load_expected(0, "c_carry");
+    pulse_dac_reset(now_ps() + 1000);
+    wait_compute_ready();
+    load_configuration("c");
+    program_configuration("set c");
+    swap_to(SOURCE_FIRST, "set c");
+    dac_cycles(2 * stream_words + 20);
     $display("FIGURE cycles %0d", dac_edge);
   endtask
 

@@ -166,6 +166,65 @@ def write_configuration(name, sets, delays):
     write_hex("config_%s.hex" % name, values, 3)
 
 
+# Set C and its stream, with the first Horner product on a carry boundary
+def set_c(rng):
+    common = perturbed(rng, 40)
+    # Keep tap 0 of branch 3 at most 64, so that x(n) reaches every value of v3
+    common[3][0] = rng.choice([-1, 1]) * rng.randrange(33, 64, 2)
+    sets = []
+    delays = []
+    for k in range(LANES):
+        coefficients = override(rng, common, k, 2, False)
+        coefficients[3][0] = common[3][0]
+        sets.append(coefficients)
+        delays.append(rng.choice([-1, 1]) * rng.randrange(401, 512, 2))
+    return sets, delays
+
+
+def carry_low_bits(window, coefficients, delay):
+    branches = model.tile_branches(window, coefficients)
+    return (branches[3] * delay) % 1024
+
+
+def carry_stream(rng, words, sets, delays):
+    """Random words in which most lane samples put v3 * d on a multiple of 1024 or one below it."""
+    flat = []
+    for n in range(words * LANES):
+        k = n % LANES
+        x = rng.randint(-2048, 2047)
+        if rng.random() < 0.9:
+            target = rng.choice([0, 1023])
+            older = [flat[n - i] if n - i >= 0 else 0 for i in range(1, TAPS)]
+            for _ in range(4000):
+                if carry_low_bits([x] + older, sets[k], delays[k]) == target:
+                    break
+                x = rng.randint(-2048, 2047)
+        flat.append(x)
+    data = [flat[LANES * m:LANES * m + LANES] for m in range(words)]
+    return Stream("carry", data, [True] * words)
+
+
+def carry_coverage(stream, sets, delays):
+    """Outputs that change when the first Horner sum moves by 2^i, per lane and bit, worst sign."""
+    worst = [[None] * 10 for _ in range(LANES)]
+    for n in range(stream.period):
+        k = n % LANES
+        window = [stream.sample(n - i) for i in range(TAPS)]
+        branches = model.tile_branches(window, sets[k])
+        d = delays[k]
+        y = model.tile_output(window, sets[k], d)
+        for i in range(10):
+            for s, delta in enumerate((1 << i, -(1 << i))):
+                value = ((branches[3] * d + (branches[2] << 10) + delta) >> 10)
+                value = ((value * d) >> 10) + branches[1]
+                value = ((value * d) >> 10) + branches[0]
+                changed = model.saturate(model.round_quarter_half_even(value), model.SAMPLE_BITS) != y
+                if worst[k][i] is None:
+                    worst[k][i] = [0, 0]
+                worst[k][i][s] += changed
+    return [min(min(pair) for pair in lane) for lane in worst]
+
+
 # Steady-state outputs of a periodic stream
 def periodic_outputs(stream, sets, delays):
     outputs = []
@@ -290,6 +349,18 @@ def main():
     print("set a saturated outputs per lane %s" % saturated)
     if ties[1] == 0 or saturated[0] == 0 or saturated[2] == 0:
         raise SystemExit("set a lacks rounding ties or saturation")
+
+    # Set C on the carry stream, drawn apart so that the other files stay as they were
+    carry_rng = random.Random(20261225)
+    c_sets, c_delays = set_c(carry_rng)
+    carry_words = carry_stream(carry_rng, 384, c_sets, c_delays)
+    write_stream(carry_words)
+    write_configuration("c", c_sets, c_delays)
+    write_outputs("c_carry", periodic_outputs(carry_words, c_sets, c_delays))
+    coverage = carry_coverage(carry_words, c_sets, c_delays)
+    print("set c outputs moved by a 2^i step of the first Horner sum, worst bit and sign per lane %s" % coverage)
+    if min(coverage) < 2:
+        raise SystemExit("set c lacks carries of the first Horner sum")
 
     if "--predict" in sys.argv:
         predict_loop(sine_words, SKEWS_CALIBRATION, 16, 4)

@@ -59,3 +59,13 @@ are given once global and detailed routing have run.
      - not run
      - 597.5 x 304.6 die, 52.4%
      - ``top_place.rst``, ``roach_tsc/``
+   * - top-place-taps5-b
+     - roach_tsc
+     - placement, scan port budgets
+     - -4.2
+     - -4.2
+     - +23.7 (FF -14.4)
+     - not run
+     - not run
+     - 597.5 x 304.6 die, 52.4%
+     - ``top_place.rst``, ``roach_tsc/``

@@ -22,6 +22,11 @@ SS          -11.3           -11.3           +23.9          0
 FF          +177.6          0               -14.4          -6,947
 ==========  ==============  ==============  =============  ==============
 
+After the scan chain ports got real budgets in functional mode (300 ps on
+the compute chains, 1 ns on the fabric chain), the top was placed again
+(``top-place-taps5-b``): setup WNS -4.2 ps and TNS -4.2 ps at SS, +125.1 ps
+at FF, hold +23.7 ps at SS and -14.4 ps at FF, 18,622 standard cells, 52.4%.
+
 Clocks are ideal and parasitics are estimated from placement. The only setup
 miss is the tile reset register, which drives ``rst_n`` of all sixteen tiles,
 against the 410 ps that the tile's view asks for at SS. The compute reset

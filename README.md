@@ -27,10 +27,10 @@ trees, routing, GDS and sign-off have not been run, so nothing is signed off.
 | Tile cells | about 25,000 | 23,529 at synthesis, 25,199 placed (TAPS = 5) | `make tile-place` |
 | Tile placed setup slack at SS | at least -45 ps | +0.4 ps (ideal clocks) | `make tile-place` |
 | Tile placed hold slack | 0 | -11.1 ps (scan_in, no hold repair yet) | `make tile-place` |
-| Top placed setup slack at SS | at least -45 ps | -11.3 ps (ideal clocks, tile views before their clock tree) | `make top-place` |
+| Top placed setup slack at SS | at least -45 ps | -4.2 ps (ideal clocks, tile views before their clock tree) | `make top-place` |
 | Tile starting utilization | 58% | 58% at floorplan | `make tile-floorplan` |
 | Top starting utilization | 52% | 52.3% at floorplan, core 588.8 x 295.9 um | `make top-floorplan` |
-| Top cells of its own | about 14,000 | 17,168 at synthesis, 18,621 placed | `make top-place` |
+| Top cells of its own | about 14,000 | 17,168 at synthesis, 18,622 placed | `make top-place` |
 | Slice displacement | at most 1.5 um per bank | 0.0 um | `make tile-slices` |
 | SLVT share | at most 35% | 0.1% (tile), 0.2% (top) | `make tile-place`, `make top-place` |
 | Insertion delay, skew | 595 ps, 100 ps | not built yet | |

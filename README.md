@@ -31,15 +31,16 @@ trees, routing, GDS and sign-off have not been run, so nothing is signed off.
 | Tile starting utilization | 58% | 58% at floorplan | `make tile-floorplan` |
 | Top starting utilization | 52% | 52.3% at floorplan, core 588.8 x 295.9 um | `make top-floorplan` |
 | Top cells of its own | about 14,000 | 17,168 at synthesis, 18,622 placed | `make top-place` |
-| Slice displacement | at most 1.5 um per bank | 0.0 um | `make tile-slices` |
+| Slice displacement | at most 1.5 um per bank | 0.0 um (bank flops placed FIRM) | `make tile-slices` |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 90% and 90% | `signoff run --only mutants` |
 | SLVT share | at most 35% | 0.1% (tile), 0.2% (top) | `make tile-place`, `make top-place` |
 | Insertion delay, skew | 595 ps, 100 ps | not built yet | |
 | IR drop | 3% per rail | not run yet | |
 | DRC, LVS | clean | not run yet | |
 
 Figures come from the commit that carries this README. Closed items: the
-specification, the bit-exact model, the RTL at full size, both benches, the
-tile's mutants, the flow through placement at both levels. Open items: scan
+specification, the bit-exact model, the RTL at full size, both benches and
+their mutants, the flow through placement at both levels. Open items: scan
 stitching at the top, clock trees, routing, GDS, views after routing,
 sign-off, coverage, and the own scripts of the sign-off stage.
 
@@ -59,7 +60,7 @@ make test
 ```
 
 This runs the model tests, `signoff run --only lock,design,bench` at both
-levels with the tile's mutants, the tile flow through placement with its gate
+levels with their mutants, the tile flow through placement with its gate
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the tile's floorplan and scan check, and
 `signoff run --early` on the placed tile and the synthesized top.

@@ -55,8 +55,8 @@ The top's remaining survivors have no test yet and are listed here.
   no bench case has shown a difference.
 * The fabric half loading its held write data on a read as well, which the
   compute side never uses on a read.
-* Bit 8 of the correlator's decrement for a negative hit, which shows only
-  when an accumulator passes -128 in a way that the runs do not reach.
+* Bit 8 of the sign extension in the decrement of phase 8's accumulator in
+  the correlator. Why no run sees it has not been analysed.
 
 Flow gate
 ---------

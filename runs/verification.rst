@@ -78,6 +78,7 @@ unclocked there. The sign-off command times those registers itself.
 Continuous integration
 ----------------------
 
-A clean clone ran ``bash .ci/run`` in 24 minutes on a loaded machine, with
-all steps passing. The handshake proof (``make -C tests/cdc prove``, about
+A clean clone ran ``bash .ci/run`` in 24 minutes, with all steps passing.
+The top's mutants take about 15.5 minutes of it on 8 cores, so the run is
+above the 20 minutes aimed at. The handshake proof (``make -C tests/cdc prove``, about
 30 minutes) is not part of it.

@@ -157,6 +157,10 @@ top-runtime:
 top-clean:
 	rm -rf $(TOP_STAMPS) $(TOP_BUILD)/*.v $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def
 
+# Own sign-off scripts, one fragment per group
+
+include $(sort $(wildcard mk/*.mk))
+
 # verification and CI
 
 SIGNOFF ?= signoff

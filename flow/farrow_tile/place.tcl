@@ -4,6 +4,7 @@ source flow/common/openroad.tcl
 source flow/farrow_tile/settings.tcl
 source flow/farrow_tile/banks.tcl
 source flow/farrow_tile/stitch.tcl
+source flow/common/fanout_trees.tcl
 set start [clock seconds]
 set reports $build/reports
 file mkdir $reports
@@ -25,6 +26,12 @@ foreach iterm [$scan_tie_net getITerms] {
 odb::dbInst_destroy $scan_tie
 odb::dbNet_destroy $scan_tie_net
 
+# Remove the synthesis buffers
+# Synthesis drives the reset and scan enable through chains of small
+# buffers, which placement cannot improve. The trees are built again by
+# location after global placement.
+remove_buffers
+
 # Place the pipeline banks in their slices
 place_banks $build/slices.tsv
 
@@ -34,6 +41,12 @@ stage_done global_placement $start
 
 # Stitch the scan chain by location
 stitch_scan_chain
+
+# Drive the reset, scan enable and other broadcast inputs through trees
+# Timing-driven global placement leaves its own buffers on these nets, in
+# chains of up to ten, so they are removed before the trees are built.
+remove_buffers
+build_fanout_trees $tree_min_fanout $tree_leaf_size $tree_branch_size $tree_leaf_cell $tree_branch_cell $tree_min_fanout 1000000
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -1,6 +1,9 @@
 # Farrow tile placement reports
 
-set report_file $reports/5_place.rpt
+if {![info exists report_stage]} {
+  set report_stage 5_place
+}
+set report_file $reports/$report_stage.rpt
 set report [open $report_file w]
 
 proc note {channel text} {

@@ -26,3 +26,21 @@ set place_density 0.70
 set setup_margin 0
 set hold_margin 0
 set bank_flop_fill 0.5
+
+# Broadcast input trees
+set tree_min_fanout 32
+set tree_leaf_size 16
+set tree_branch_size 8
+set tree_leaf_cell BUFx4_ASAP7_75t_L
+set tree_branch_cell BUFx8_ASAP7_75t_L
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set cts_hold_margin 10
+
+# Routing
+set route_layer_adjustment 0.25
+set route_threads 8

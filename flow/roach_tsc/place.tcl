@@ -1,7 +1,8 @@
 # Roach-TSC top placement
 
 source flow/roach_tsc/setup.tcl
-source flow/roach_tsc/fanout_trees.tcl
+source flow/common/fanout_trees.tcl
+source flow/roach_tsc/stitch.tcl
 read_db $build/4_pdn.odb
 read_sdc constraints/roach_tsc.func.sdc
 
@@ -30,6 +31,9 @@ global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 # where the nearest rows lie across a tile, up to 110 um away.
 set channel_reach {40 110}
 detailed_placement -max_displacement $channel_reach
+
+# Stitch the top's own scan chains by location
+stitch_top_chains
 
 # Soften the channel blockages
 # The logic is placed, so from here on only buffers enter the channels:

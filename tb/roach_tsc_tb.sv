@@ -864,6 +864,7 @@ module roach_tsc_tb;
   logic [63:0] expected_reference [1024];
   logic [63:0] expected_observation [1024];
   int          expected_accumulator [LANES];
+  int          expected_phase [4096];
 
   // Routines run by one process, so that each is compiled once
   localparam int ROUTINE_CAPTURE = 1;
@@ -1075,22 +1076,30 @@ module roach_tsc_tb;
     end
   endfunction
 
+  int first_index_round = -1;
+
   function automatic bit first_index_matches(longint j_first);
     for (longint x = capture_edge_first - 3; x <= capture_edge_last + 4 && x < capture_edge_first + 250; x++) begin
       longint j_start;
       longint registered;
       longint candidate;
+      int round;
       // Observations before the start edge, and words registered by edge x + 23
       j_start = start_counts[(x - 1 - capture_edge_first + 4) % 256];
       registered = LANES * (x + 23 - (edge_reset_end + 2) + 1);
       candidate = 0;
+      round = 0;
       for (int t = 0; t < 64; t++) begin
         longint n_first;
         candidate = wrap32(j_start + 32 + 64 * t);
         n_first = wrap32(capture_n0 + capture_a * candidate);
+        round = t;
         if (signed32(n_first - CENTRE - 1 - registered) >= 0) break;
       end
-      if (candidate == j_first) return 1;
+      if (candidate == j_first) begin
+        first_index_round = round;
+        return 1;
+      end
     end
     return 0;
   endfunction
@@ -1139,9 +1148,6 @@ module roach_tsc_tb;
       longint q;
       logic [15:0] reference;
       logic [15:0] observation;
-      int value;
-      int slope;
-      int error;
       j = wrap32(j_first + capture_k * p);
       n = wrap32(capture_n0 + capture_a * j);
       q = wrap32(n - CENTRE);
@@ -1156,12 +1162,25 @@ module roach_tsc_tb;
       end
       expected_reference[p / 4][16 * (p % 4) +: 16] = reference;
       expected_observation[p / 4][16 * (p % 4) +: 16] = observation;
-      value = int'($signed(reference[12:0]));
-      slope = reference[15:14] == 2'b01 ? 1 : reference[15:14] == 2'b11 ? -1 : 0;
-      error = int'($signed(observation)) - 8 * value;
-      expected_accumulator[n % LANES] += (error > 0 ? 1 : error < 0 ? -1 : 0) * slope;
+      expected_phase[p] = int'(n % LANES);
+      expected_accumulator[n % LANES] += pair_term(p);
     end
   endtask
+
+  // Term that pair p adds to the accumulator of its phase
+  function automatic int pair_slope(int p);
+    logic [15:0] reference;
+    reference = expected_reference[p / 4][16 * (p % 4) +: 16];
+    return reference[15:14] == 2'b01 ? 1 : reference[15:14] == 2'b11 ? -1 : 0;
+  endfunction
+
+  function automatic int pair_term(int p);
+    int value;
+    int error;
+    value = int'($signed(expected_reference[p / 4][16 * (p % 4) +: 13]));
+    error = int'($signed(expected_observation[p / 4][16 * (p % 4) +: 16])) - 8 * value;
+    return (error > 0 ? 1 : error < 0 ? -1 : 0) * pair_slope(p);
+  endfunction
 
   // Read rows of every memory back through the window
   task automatic memories_body(int rows_per_memory, string what);
@@ -1215,6 +1234,43 @@ module roach_tsc_tb;
       end
     end
     note($sformatf("%s: pass of %0d cycles, accumulators %p", what, value, expected_accumulator));
+  endtask
+
+  // Rewrite observations so that every accumulator ends odd
+  // An error of 256 in each term cancels in an accumulator that is a multiple
+  // of four, so one term of each even phase is changed by one.
+  task automatic rewrite_observations(string what);
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+    for (int phase = 0; phase < LANES; phase++) begin
+      if (expected_accumulator[phase] % 2 == 0) begin
+        for (int p = 0; p < 4096; p++) begin
+          int wanted;
+          int value;
+          if (expected_phase[p] != phase || pair_slope(p) == 0) continue;
+
+          // Set f to 8 r + sign(e), so that e is 0 or +1
+          wanted = pair_term(p) == 0 ? pair_slope(p) : 0;
+          value = int'($signed(expected_reference[p / 4][16 * (p % 4) +: 13]));
+          expected_accumulator[phase] += wanted - pair_term(p);
+          expected_observation[p / 4][16 * (p % 4) +: 16] = 16'(8 * value + (wanted == 0 ? 0 : 1));
+          addresses.push_back(memory_address(4 + p / 1024, (p / 4) % 256, 0));
+          values.push_back(expected_observation[p / 4][31:0]);
+          addresses.push_back(memory_address(4 + p / 1024, (p / 4) % 256, 1));
+          values.push_back(expected_observation[p / 4][63:32]);
+          break;
+        end
+      end
+    end
+    note($sformatf("%s: %0d observation words rewritten", what, addresses.size() / 2));
+    write_burst(addresses, values, what);
+
+    // Expected accumulators of the rewritten sets
+    for (int k = 0; k < LANES; k++) expected_accumulator[k] = 0;
+    for (int p = 0; p < 4096; p++) expected_accumulator[expected_phase[p]] += pair_term(p);
+    for (int k = 0; k < LANES; k++) begin
+      if (expected_accumulator[k] % 2 == 0) fail($sformatf("bench: accumulator %0d stays even at %0d", k, expected_accumulator[k]));
+    end
   endtask
 
   // Run one update and check the delay words
@@ -1296,6 +1352,10 @@ module roach_tsc_tb;
     $display("FIGURE samples_per_cycle %0.2f", rate);
     if (throughput_words < 8000 || rate < 16.0) fail($sformatf("throughput %0.2f samples per cycle", rate));
 
+    // Pass again over observations rewritten through the memory window
+    rewrite_observations("rewritten observations");
+    run_pass("pass over rewritten observations", cycles);
+
     // A single update moves the lanes whose accumulators pass the threshold
     source_current = SOURCE_UNKNOWN;
     run_update(1, 100, "workload update");
@@ -1319,6 +1379,33 @@ module roach_tsc_tb;
       note($sformatf("second update with LMS_THRESH %0d", threshold));
       run_update(2, threshold, "workload update at an accumulator");
       check_register(ITERATIONS, 2, "second workload update");
+    end
+
+    // Move delay words near both ends past the clamp, some landing exactly on it
+    begin
+      logic [15:0] addresses [$];
+      logic [31:0] values [$];
+      int raised;
+      int lowered;
+      raised = 0;
+      lowered = 0;
+      for (int k = 0; k < LANES; k++) begin
+        int start;
+        start = 0;
+        if (expected_accumulator[k] > 0) begin
+          start = raised % 2 ? 411 : 500;
+          raised++;
+        end else if (expected_accumulator[k] < 0) begin
+          start = lowered % 2 ? -412 : -500;
+          lowered++;
+        end
+        addresses.push_back(delay_address(k));
+        values.push_back(32'(start));
+      end
+      if (raised < 2 || lowered < 2) fail($sformatf("workload pass: %0d lanes to raise and %0d to lower", raised, lowered));
+      write_burst(addresses, values, "delays near the clamp");
+      run_update(100, 0, "workload update into the clamp");
+      check_register(ITERATIONS, 3, "clamping workload update");
     end
     $display("FIGURE cycles %0d", dac_edge);
   endtask
@@ -1601,6 +1688,26 @@ module roach_tsc_tb;
     check_register(CTRL, 1, "loop after stop");
     read_register(STATUS, value);
     if (value[2:0] != 0) fail($sformatf("STATUS 0x%08h after stop in loop mode", value));
+
+    // With the largest A the first candidate of a capture is already far enough ahead
+    note("capture with A of 255");
+    write_register(CAP_A, 255);
+    capture_a = 255;
+    capture_edge_first = dac_edge;
+    write_register(CMD, CAPTURE);
+    capture_edge_last = dac_edge;
+    dac_cycles(6);
+    record_start_counts();
+    dac_cycles(20);
+    read_register(CAP_FIRST_J, value);
+    if (!first_index_matches(value)) fail($sformatf("capture with A of 255: j_first %0d breaks the j_first rule", value));
+    else if (first_index_round != 0) fail($sformatf("bench: capture with A of 255 took t = %0d, not 0", first_index_round));
+    else note($sformatf("capture with A of 255: j_first %0d with t = 0", value));
+    write_register(CMD, STOP);
+    read_register(STATUS, value);
+    if (value[3:0] != 0) fail($sformatf("STATUS 0x%08h after a stopped capture", value));
+    write_register(CAP_A, 5);
+    capture_a = 5;
 
     // Memory window
     note("memory window");

@@ -165,8 +165,8 @@ include $(sort $(wildcard mk/*.mk))
 
 SIGNOFF ?= signoff
 GATE_ENV := env TILE_THREADS=$(TILE_THREADS) TOP_THREADS=$(TOP_THREADS)
-TILE_SIGNOFF_CHECKS ?= lock,design,bench,mutants
-TOP_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+TILE_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
+TOP_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 8
 
 .PHONY: test model-test bench-tile bench-top tile-gate early-tile early-top

@@ -19,9 +19,83 @@ bench_correlation_cycles    at most 1024 1024
 ==========================  ===========  ========
 
 The RTL of the top simulates at about 2,000 compute cycles per second in
-Verilator, so the top's 8 runs take about 34 s together, above the 25 s that
-was aimed at. The loop run needs two captures of 4,096 pairs and cannot be
-made shorter.
+Verilator. The loop run needs two captures of 4,096 pairs and cannot be made
+shorter. The table gives the simulated time of each top run and its wall time
+in Verilator, from the bench before and after the coverage and mutant cases
+below. Both benches were run at the same time with ``-j 2`` each on a machine
+with a load of about 16 on 15 cores, so the wall times vary by about 20% from
+run to run, and the simulated time is the figure to compare.
+
+============  ==============  ==============  ==============  ==============
+Run           Simulated       Simulated       Wall time       Wall time
+              before (us)     after (us)      before (s)      after (s)
+============  ==============  ==============  ==============  ==============
+workload      12              16              7.4             8.0
+datapath      9               9               5.2             4.3
+ahb           9               9               5.1             4.1
+reset_random  6               6               3.6             3.6
+loop          16              16              9.1             7.2
+reset_dac     5               5               2.9             2.7
+reset_ahb     3               3               1.8             1.8
+reset_both    5               5               2.4             2.5
+total         65              69              37.6            34.3
+============  ==============  ==============  ==============  ==============
+
+In a separate run with ``-j 4`` under the same load, the 8 runs took 40.5 s
+together, and the bench check noted that over 40 s makes gatesim and mutants
+slow. On an idle machine the added 4 us of simulated time cost about 2 s.
+
+Coverage
+--------
+
+``signoff run CONFIG --only coverage`` counts the lines and branches of the
+RTL that all runs of a bench reach together, and each level needs 90% of both.
+The tile bench already reached every line and branch of the tile. The top
+bench missed the clamp of the LMS update, a capture whose first candidate is
+already far enough ahead, and two branches that no input can reach.
+
+=====  ==================  ==================  ==================  ==================
+Level  Lines before        Lines after         Branches before     Branches after
+=====  ==================  ==================  ==================  ==================
+tile   100%                100%                100%                100%
+top    98.97% (959/969)    99.79% (967/969)    98.44% (379/385)    99.48% (383/385)
+=====  ==================  ==================  ==================  ==================
+
+No run was added. Three steps were added to existing runs, each checked
+against the specification.
+
+* The workload run ends with a third update. Lanes whose accumulator is
+  positive start at 500 or 411 and lanes whose accumulator is negative at
+  -500 or -412, and a step of 100 with a threshold of 0 moves them past
+  both ends of the range or exactly onto them. The bench expects the result
+  clamped to [-512, 511].
+* The ahb run starts a capture with CAP_A at 255, reads CAP_FIRST_J and
+  stops the capture. With so large an A the j_first rule is met at t = 0,
+  and the bench fails if the rule needed another round, so the case keeps
+  testing what it was written for.
+* The workload run rewrites 13 observation words through the memory window
+  and runs a second pass. The bench recomputes every accumulator from the
+  rewritten sets.
+
+These branches are still not reached, and no exclusion was written, because
+the figures pass without one.
+
+==============================  ==================================================
+Branch                          Reason
+==============================  ==================================================
+capture_unit.sv:264, default    The state register takes only the nine codes that
+                                the case names, so no input leads to the default.
+cdc_handshake.sv:157, else      The compute half leaves WAIT_IDLE as soon as the
+                                synchronized request is low. The fabric half
+                                drops the request at the first fab_clk edge of
+                                ``ahb_hresetn``, and a reset of the minimum length
+                                lasts longer than the request synchronizer, so the
+                                request is always low when the reset ends.
+==============================  ==================================================
+
+Both levels pass ``signoff run CONFIG --only lock,design,bench,coverage``,
+and CI now runs coverage at both levels. The tile's coverage took 68 s with
+``-j 2`` and the top's 252 s with ``-j 4`` under the load given above.
 
 Mutants
 -------
@@ -42,21 +116,57 @@ top       first bench                24 of 30 (80%, below 85%)   passed
 top       odd first phase, threshold 27 of 30 (90%)              18 of 20 (90%)
           with bit 4, Horner carry
           boundaries on every lane
+top       pass over rewritten        27 of 30 (90%)              19 of 20 (95%)
+          observations
 ========  =========================  ==========================  ==========================
 
-The top's remaining survivors have no test yet and are listed here.
+The last top row comes from ``signoff run signoff/roach_tsc.toml --only
+mutants -j 4``, which took 1,109 s. Two mutants of the draw over all modules
+were proved equivalent and redrawn, and one control mutant was set aside by
+the rule for RAM pins and redrawn.
 
-* The crossing's refusal condition during a compute reset, with the busy
-  state inverted.
-* An SRAM wrapper whose read-data register also loads on write and idle
-  cycles.
-* A clock gate of tile 14 that does not open during reset. The tile's run
-  input is itself reset to 1 within the reset, so the gate opens anyway and
-  no bench case has shown a difference.
-* The fabric half loading its held write data on a read as well, which the
-  compute side never uses on a read.
-* Bit 8 of the sign extension in the decrement of phase 8's accumulator in
-  the correlator. Why no run sees it has not been analysed.
+The mutant that the new pass catches inverted bit 8 of the addend of phase
+8's accumulator in the correlator (correlator.sv line 226). Each term then
+adds 256 too much or too little, so the error is 256 times the accumulator
+and vanishes in 10 bits whenever the accumulator is a multiple of four. The
+workload pass leaves phase 8 at -76, and in the loop passes lane 8 has no skew
+and phase 8 stays at 0, so every checked pass of the old bench hid it. The
+rewritten observations make every
+accumulator odd, and the workload run now fails with the mutant in place.
+
+Four top mutants survive. None of them can be told apart at the ports in a
+way that the specification decides, so each stays listed with its reason.
+
+========================================  ==============================================
+Survivor                                  Reason
+========================================  ==============================================
+cdc_handshake.sv:193, ``state == BUSY``   With the mutant, an access in progress when
+inverted in the refusal condition         the compute reset arrives is refused one cycle
+                                          later, which is still long before the
+                                          acknowledge reaches fab_clk. It also turns an
+                                          answer already given, but not yet seen by the
+                                          slave, into ERROR when the compute reset
+                                          falls. The interface allows ERROR or OKAY for
+                                          a transfer in flight when ``dac_rst_n``
+                                          falls, so no check can fail. It would be
+                                          caught if the interface stated that an answer
+                                          already given stays.
+capture_memory.sv:39, read-data register  Its readers, the correlator and the memory
+of memory 5 loading on every cycle        window, take the word only in the third cycle
+                                          after their own read, when the register holds
+                                          the same word either way. Between reads
+                                          nothing reads it.
+clock_gate.sv:14, a stage gate of tile    The tile's reset is the compute reset one
+14 not opened by reset                    cycle later, and CTRL.run, which drives the
+                                          tile's run input, is 1 from the first edge of
+                                          the compute reset. The gate is therefore
+                                          open for the whole tile reset anyway.
+cdc_handshake.sv:110, held write data     The compute side copies the write data only
+loading on reads as well                  in the cycle in which it takes a request, and
+                                          the fabric side raises the next request only
+                                          after the last one was answered, so a load for
+                                          a read never meets a write being taken.
+========================================  ==============================================
 
 Flow gate
 ---------
@@ -80,5 +190,9 @@ Continuous integration
 
 A clean clone ran ``bash .ci/run`` in 24 minutes, with all steps passing.
 The top's mutants take about 15.5 minutes of it on 8 cores, so the run is
-above the 20 minutes aimed at. The handshake proof (``make -C tests/cdc prove``, about
+above the 20 minutes aimed at. Coverage has since joined the bench step at
+both levels, which adds its own instrumented build and one more pass over
+every run. From the coverage runs above this is estimated at 4 to 6 minutes
+more, so CI now takes about 28 to 30 minutes. A whole CI run with coverage
+has not been timed. The handshake proof (``make -C tests/cdc prove``, about
 30 minutes) is not part of it.

@@ -1,0 +1,223 @@
+Netlist simulations
+===================
+
+Three checks of the project's own simulate the gate-level netlists. A scan
+shift flushes a pseudo-random pattern through every chain of each level. A
+four-state reset simulation of the top shows that no control output is
+unknown after reset. An impulse simulation of the top measures the latency
+from ``sample_data`` to ``dac_data`` on every lane. This record gives how you
+run them, what they found on the placed netlists, and how each one fails on a
+damaged netlist.
+
+Running the checks
+------------------
+
+The targets are in ``mk/simulation.mk``. Each reads its netlists from make
+variables, so you can point it at any netlist of the two levels.
+
+==================  ==========================================  =========
+Target              What it does                                Simulator
+==================  ==========================================  =========
+check-scan-tile     scan shift through the tile's chain         Verilator
+check-scan-top      scan shift through the top's 20 chains      Verilator
+check-xprop         four-state reset simulation of the top      Icarus
+check-latency       impulse per lane through the top            Icarus
+sim-checks          the four checks above
+check-reset-rtl     xprop and latency benches on the RTL        Icarus
+sim-checks-damaged  each check on a damaged netlist, which
+                    passes only if every check fails
+==================  ==========================================  =========
+
+================  ==============================  ==========================
+Variable          Default                         Meaning
+================  ==============================  ==========================
+SIM_TILE_NETLIST  build/farrow_tile/6_final.v     tile netlist
+SIM_TOP_NETLIST   build/roach_tsc/6_final.v       top netlist, read with the
+                                                  tile netlist
+SIM_THREADS       4                               Verilator build jobs
+================  ==============================  ==========================
+
+A missing netlist, tool or cell model fails the check. Logs go to
+``build/netlist_sims/logs`` and each check's work files to its own folder
+under ``build/netlist_sims``. Use ``make -k sim-checks`` while the top's
+chains 16 to 19 are still unstitched, because ``check-scan-top`` fails until
+they are.
+
+The routed netlists did not exist yet, so every run below used netlists
+written from the placed databases in a scratch OpenROAD session::
+
+    read_db build/farrow_tile/5_place.odb
+    write_verilog build/netlist_sims/tile_place.v
+
+    read_db build/roach_tsc/5_place.odb
+    write_verilog build/netlist_sims/top_place.v
+
+    make -k sim-checks check-reset-rtl \
+      SIM_TILE_NETLIST=build/netlist_sims/tile_place.v \
+      SIM_TOP_NETLIST=build/netlist_sims/top_place.v
+
+How the simulations are built
+-----------------------------
+
+The kit's Verilog models under ``$FLOW_HOME/platforms/asap7/verilog/stdcell``
+are read in place. They cover only the RVT cells, while the netlists use LVT
+and a few SLVT cells. ``tests/netlist/cell_wrappers.py`` therefore writes, into
+the build folder, one wrapper for every LVT or SLVT cell in the netlists around
+the RVT model of the same function. The clock gate ``ICGx1_ASAP7_75t_L`` uses
+the project's own model, ``tb/models/ICGx1_ASAP7_75t_L.v``, instead.
+
+Each flop output passes through a nonblocking assignment in its wrapper. The
+clock trees have no delay in these simulations, and without that step a flop
+whose clock passes through more buffers and gates caught its neighbour's new
+value in the same edge. The tile's scan shift then gave 669 errors in 1,303
+bits with all links correct.
+
+``tests/netlist/sim_netlist.py`` writes the copy that is simulated. It leaves
+out tap, filler and decap cells, which have no pins, and renames 323 buffer
+instances of the placed top whose names equal the name of a net. Verilog
+forbids that, and Icarus stops on it
+(``error: '_06140__tree0_0' has already been declared in this scope``).
+The buffers come from the top's reset fanout trees.
+
+The scan check traces every chain with ``tests/netlist/scan_chains.py``,
+through buffers and inverters, and through the tile macro by the tile's own
+trace. It fails on a broken or forked chain, on a chain that ends at the
+wrong output, on a scan flop or tile that is on no chain, and on a chain
+whose flops trace back to more than one clock port or to anything other than
+an input port. The bench ``tests/netlist/scan_tb.sv``
+then shifts for the longest chain plus a pattern 64 bits longer than it, with
+``scan_en`` and ``test_mode`` at 1 and both clocks at 100 MHz, and compares
+every pattern bit at each ``scan_out`` against the traced length and
+inversion parity. The top is built with the tile as a separate Verilator
+block, because a flat build of all sixteen tiles had not left Verilator's own
+optimization after more than ten minutes.
+
+The reset bench ``tests/netlist/reset_tb.sv`` runs in Icarus with every flop,
+latch and SRAM word at X at the start. It applies both resets together at the
+minimum lengths of the interface description, releasing ``ahb_hresetn`` on a
+``fab_clk`` edge after 2 fabric and 3 compute edges and ``dac_rst_n`` after 3
+fabric and 4 compute edges. With the 4 ns fabric clock the compute reset then
+lasts 14 compute edges. It goes on with a read of ID, twenty sample words,
+``dac_rst_n`` alone, a read of CTRL, ``ahb_hresetn`` alone and another read of
+CTRL. The control outputs are sampled at both edges of ``fab_clk`` from the
+first release to the end.
+
+==============  =========  ===================================================
+Output          Class      Reason
+==============  =========  ===================================================
+ahb_hreadyout   control    ends every AHB-Lite data phase, and the interface
+                           holds it high while ``ahb_hresetn`` is low
+ahb_hresp       control    the AHB-Lite response, which a master acts on
+dac_data        data       sub-DAC samples, reported only
+ahb_hrdata      data       read data, reported only
+scan_out        data       scan test only, reported only
+==============  =========  ===================================================
+
+The interface has no valid or status output on the DAC side, so these two are
+the only control outputs.
+
+The latency check uses the reset state, in which every tile holds the nominal
+coefficients with d = 0 and so returns x(n - c) exactly, with c = 2 for 5 taps.
+After reset the bench sends sixteen words with one impulse each, in lane k of
+word k, each with its own height. An impulse in input lane k leaves on output
+lane (k + 2) mod 16, one word later when it wraps. The latency of an output
+lane counts the edges from the input word that carries its own sample index
+to the first edge at which ``dac_data`` shows the impulse, as the RTL bench
+counts it. The check fails if a lane receives no impulse, any other nonzero
+or unknown sample appears, the lanes differ, or the latency exceeds 17.
+
+Results on the placed netlists
+------------------------------
+
+==============  ======================  ==================================================
+Check           Netlist                 Result
+==============  ======================  ==================================================
+scan-tile       tile, placed            PASS. 1 chain of 1,239 flops, odd parity, dac_clk,
+                                        1,303 bits compared, 0 errors
+scan-top        top and tile, placed    FAIL as expected. Chains 0 to 15 pass with 1,239
+                                        flops each, 1,303 bits compared and 0 errors each.
+                                        Chains 16 to 19 are not stitched
+xprop           top and tile, placed    PASS. 106 samples of both control outputs, 0
+                                        unknown. dac_data, ahb_hrdata and scan_out have 0
+                                        unknown bits after reset
+latency         top and tile, placed    PASS. 12 cycles on all 16 lanes
+xprop           RTL                     PASS, 0 unknown control samples
+latency         RTL                     PASS. 12 cycles on all 16 lanes
+==============  ======================  ==================================================
+
+The top's chains 16 to 19 fail because each of the top's 3,311 scan flops
+still has its scan input looped to its own output, and ``scan_out[16]`` to
+``scan_out[19]`` are tied low. The tracer reports::
+
+    scan_chains: FAIL, chain 16 is broken: the chain input reaches no scan input or scan output
+    scan_chains: FAIL, 3311 scan flops of roach_tsc are on no chain (first \access_address[10]$_DFFE_PP_)
+
+The reads of ID returned 0x54530105 and the reads of CTRL 0x00000001 with
+OKAY after 3 or 4 wait states, on the netlist and on the RTL.
+
+Damaged netlists
+----------------
+
+``make sim-checks-damaged`` damages a copy of the netlist and passes only if
+the check then fails. All five runs failed as they must.
+
+==========  ==============================================  ===============================================
+Check       Damage                                          Outcome
+==========  ==============================================  ===============================================
+scan-tile   SE of one tile flop tied low                    trace passes, shift has 679 errors in 1,303 bits
+scan-tile   SI of the same flop cut and tied low            chain broken after 152 flops, 1,087 flops on no
+                                                            chain
+scan-top    SE of one tile flop tied low                    chains 0 to 15 each have 617 to 675 errors
+xprop       ahb_hresp driven from a flop without reset      106 of 106 control samples unknown
+latency     one extra register on lane 5 of dac_data        lane 5 has 13 cycles, the other lanes 12
+==========  ==============================================  ===============================================
+
+The damaged flop is ``\coefficient_branch[2].tap[3].shadow[4]$_DFF_P_``. Some
+lines from the runs::
+
+    scan:     0    1239       1      1303     679  0
+    scan: FAIL, 1 of 1 chains
+    xprop: FAIL at 17000 ps, fabric edge 4: ahb_hreadyout=1 ahb_hresp=x
+    latency:    5           3          58           70      13
+    latency: FAIL, the lanes do not share one latency
+
+Times
+-----
+
+The times are wall-clock on a shared machine with at most four build jobs,
+from the ``make -k sim-checks`` run above. Preparation covers the simulation
+copy, the chain trace and the cell wrappers.
+
+==========  ============  ====================  ===========  =====
+Check       Preparation   Build or compile      Simulation   Total
+==========  ============  ====================  ===========  =====
+scan-tile   4 s           45 s (Verilator)      0.4 s        50 s
+scan-top    9 s           166 s (Verilator)     29 s         204 s
+xprop       6 s           140 s (Icarus)        99 s         245 s
+latency     5 s           reused from xprop     97 s         103 s
+==========  ============  ====================  ===========  =====
+
+``check-xprop`` and ``check-latency`` share one Icarus program. Run alone,
+``check-latency`` compiled it in 133 s and took 236 s in all. Most of each
+Icarus run is the loading of the 680 MB program. A build is skipped when its
+inputs have not changed. The RTL runs take 54 s to compile and 35 s and 25 s
+to simulate.
+
+What these checks do not cover
+------------------------------
+
+* No routed netlist has been simulated yet, and the top's chains 16 to 19
+  cannot pass until scan stitching runs at the top.
+* The LVT and SLVT cells are simulated with the RVT models of the same
+  function, because the kit ships no other Verilog views.
+* The simulations have no delays. The scan shift runs in Verilator and so has
+  two states, and an unknown value in a chain would not be seen there.
+* The reset bench starts from all X with one phase relation between the two
+  clocks. It does not apply the resets in each cycle of a transfer between
+  the clocks.
+* The clock check follows a flop's clock through buffers, inverters and clock
+  gates only. A clock that passes any other cell is reported by that cell's
+  name and fails the check.
+* The latency check relies on the nominal reset coefficients giving an exact
+  delay of c samples. A wrong reset set would show as unexpected samples and
+  fail the check, not measure a latency.

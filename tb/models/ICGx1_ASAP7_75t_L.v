@@ -1,0 +1,21 @@
+// Clock gate model
+
+`timescale 1ns/10ps
+
+module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  reg enable_latch;
+
+  // Hold the enable through the high phase of CLK
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule

@@ -6,6 +6,9 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 STAMP := flow/common/stamp.sh
 RUN := flow/common/run_stage.sh
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+ASAP7_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 .PHONY: FORCE
 
@@ -23,14 +26,18 @@ TILE_LOGS := $(TILE_BUILD)/logs
 TILE_ENV := env TILE_THREADS=$(TILE_THREADS) TILE_RTL="$(TILE_RTL)"
 TILE_CHECK_ARGS ?=
 
-.PHONY: tile tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-abstract tile-check tile-slices tile-record tile-runtime tile-clean
+.PHONY: tile tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-cts tile-route tile-final tile-gds tile-abstract tile-check tile-slices tile-record tile-runtime tile-clean
 
-tile: tile-abstract tile-check
+tile: tile-gds tile-abstract
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-scan: $(TILE_BUILD)/2_scan.odb
 tile-floorplan: $(TILE_BUILD)/3_floorplan.odb
 tile-pdn: $(TILE_BUILD)/4_pdn.odb
 tile-place: $(TILE_BUILD)/5_place.odb
+tile-cts: $(TILE_BUILD)/6_cts.odb
+tile-route: $(TILE_BUILD)/6_route.odb
+tile-final: $(TILE_BUILD)/6_final.odb
+tile-gds: $(TILE_BUILD)/6_final.gds
 tile-abstract: $(TILE_BUILD)/farrow_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/farrow_tile_$(corner).lib)
 
 # Stage inputs by content
@@ -43,9 +50,17 @@ $(TILE_STAMPS)/floorplan.hash: $(TILE_STAMPS)/scan.hash FORCE
 $(TILE_STAMPS)/pdn.hash: $(TILE_STAMPS)/floorplan.hash FORCE
 	@$(STAMP) $@ $< $(TILE_FLOW)/pdn.tcl $(TILE_COMMON)
 $(TILE_STAMPS)/place.hash: $(TILE_STAMPS)/pdn.hash FORCE
-	@$(STAMP) $@ $< $(TILE_FLOW)/place.tcl $(TILE_FLOW)/banks.tcl $(TILE_FLOW)/stitch.tcl \
+	@$(STAMP) $@ $< $(TILE_FLOW)/place.tcl flow/common/fanout_trees.tcl $(TILE_FLOW)/banks.tcl $(TILE_FLOW)/stitch.tcl \
 	  $(TILE_FLOW)/report.tcl $(TILE_FLOW)/picture.tcl $(TILE_FLOW)/picture.py $(TILE_FLOW)/slices.py $(TILE_SDC) $(TILE_COMMON)
-$(TILE_STAMPS)/abstract.hash: $(TILE_STAMPS)/place.hash FORCE
+$(TILE_STAMPS)/cts.hash: $(TILE_STAMPS)/place.hash FORCE
+	@$(STAMP) $@ $< $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/report.tcl $(TILE_SDC) $(TILE_COMMON)
+$(TILE_STAMPS)/route.hash: $(TILE_STAMPS)/cts.hash FORCE
+	@$(STAMP) $@ $< $(TILE_FLOW)/route.tcl $(TILE_FLOW)/report.tcl $(TILE_SDC) $(TILE_COMMON)
+$(TILE_STAMPS)/final.hash: $(TILE_STAMPS)/route.hash FORCE
+	@$(STAMP) $@ $< $(TILE_FLOW)/final.tcl $(TILE_FLOW)/report.tcl $(TILE_SDC) $(TILE_COMMON)
+$(TILE_STAMPS)/gds.hash: $(TILE_STAMPS)/final.hash FORCE
+	@$(STAMP) $@ $< flow/common/gds.py
+$(TILE_STAMPS)/abstract.hash: $(TILE_STAMPS)/final.hash FORCE
 	@$(STAMP) $@ $< $(TILE_FLOW)/abstract.tcl $(TILE_SDC) $(TILE_COMMON)
 
 # Stages
@@ -67,7 +82,20 @@ $(TILE_BUILD)/5_place.odb: $(TILE_STAMPS)/place.hash | $(TILE_BUILD)/4_pdn.odb
 	@$(RUN) tile-picture $(TILE_LOGS)/5_picture.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/picture.tcl
 	@$(RUN) tile-picture-png $(TILE_LOGS)/5_picture_png.log $(PYTHON_EXE) $(TILE_FLOW)/picture.py $(TILE_BUILD)
 
-$(TILE_BUILD)/farrow_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/farrow_tile_$(corner).lib) &: $(TILE_STAMPS)/abstract.hash | $(TILE_BUILD)/5_place.odb
+$(TILE_BUILD)/6_cts.odb: $(TILE_STAMPS)/cts.hash | $(TILE_BUILD)/5_place.odb
+	@$(RUN) tile-cts $(TILE_LOGS)/6_cts.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/cts.tcl
+
+$(TILE_BUILD)/6_route.odb: $(TILE_STAMPS)/route.hash | $(TILE_BUILD)/6_cts.odb
+	@$(RUN) tile-route $(TILE_LOGS)/6_route.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/route.tcl
+
+$(TILE_BUILD)/6_final.odb: $(TILE_STAMPS)/final.hash | $(TILE_BUILD)/6_route.odb
+	@$(RUN) tile-final $(TILE_LOGS)/6_final.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/final.tcl
+
+$(TILE_BUILD)/6_final.gds: $(TILE_STAMPS)/gds.hash | $(TILE_BUILD)/6_final.odb
+	@$(RUN) tile-gds $(TILE_LOGS)/6_gds.log klayout -b -r flow/common/gds.py -rd design=farrow_tile \
+	  -rd def_file=$(TILE_BUILD)/6_final.def -rd out=$@ -rd lefs="$(ASAP7_LEFS)" -rd gds="$(ASAP7_GDS)"
+
+$(TILE_BUILD)/farrow_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/farrow_tile_$(corner).lib $(TILE_BUILD)/farrow_tile_$(corner).clock) &: $(TILE_STAMPS)/abstract.hash | $(TILE_BUILD)/6_final.odb
 	@for corner in $(TILE_CORNERS); do \
 	  $(RUN) tile-abstract-$$corner $(TILE_LOGS)/6_abstract_$$corner.log $(TILE_ENV) TILE_CORNER=$$corner $(OPENROAD) -exit $(TILE_FLOW)/abstract.tcl || exit 1; \
 	done
@@ -107,11 +135,16 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_PIN := $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
 TOP_ENV := env TOP_THREADS=$(TOP_THREADS) TOP_RTL="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) $(TOP_PIN)
 
-.PHONY: top-synth top-floorplan top-place top-check top-runtime top-clean
+.PHONY: top-bumps top top-synth top-floorplan top-place top-cts top-route top-final top-gds top-check top-runtime top-clean
 
+top: top-gds
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/4_pdn.odb
 top-place: $(TOP_BUILD)/5_place.odb
+top-cts: $(TOP_BUILD)/6_cts.odb
+top-route: $(TOP_BUILD)/6_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
 
 # Stage inputs by content
 $(TOP_STAMPS)/synth.hash: $(TOP_TILE_VIEWS) FORCE
@@ -123,7 +156,16 @@ $(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/scan.hash FORCE
 $(TOP_STAMPS)/pdn.hash: $(TOP_STAMPS)/floorplan.hash FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_check.tcl $(TOP_COMMON)
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/pdn.hash FORCE
-	@$(STAMP) $@ $< $(TOP_FLOW)/place.tcl $(TOP_FLOW)/fanout_trees.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py $(TOP_SDC) $(TOP_COMMON)
+	@$(STAMP) $@ $< $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl flow/common/fanout_trees.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash $(TILE_VIEWS)/farrow_tile_SS.clock $(TILE_VIEWS)/farrow_tile_FF.clock FORCE
+	@$(STAMP) $@ $< $(TILE_VIEWS)/farrow_tile_SS.clock $(TILE_VIEWS)/farrow_tile_FF.clock $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl flow/common/fanout_trees.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_COMMON)
+$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.hash FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW)/route.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_COMMON)
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.hash FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW)/final.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_COMMON)
+$(TOP_STAMPS)/gds.hash: $(TOP_STAMPS)/final.hash $(TILE_VIEWS)/6_final.gds FORCE
+	@$(STAMP) $@ $< $(TILE_VIEWS)/6_final.gds flow/common/gds.py
 
 # Stages
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.hash
@@ -146,6 +188,27 @@ $(TOP_BUILD)/5_place.odb: $(TOP_STAMPS)/place.hash | $(TOP_BUILD)/4_pdn.odb
 	@$(RUN) top-place $(TOP_LOGS)/5_place.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/place.tcl
 	@$(RUN) top-report $(TOP_LOGS)/5_report.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/report.tcl
 	@$(RUN) top-picture $(TOP_LOGS)/5_picture.log $(TOP_PIN) $(PYTHON_EXE) $(TOP_FLOW)/picture.py $(TOP_BUILD)
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_STAMPS)/cts.hash | $(TOP_BUILD)/5_place.odb
+	@$(RUN) top-cts $(TOP_LOGS)/6_cts.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/cts.tcl
+	@$(RUN) top-cts-report $(TOP_LOGS)/6_cts_report.log $(TOP_ENV) TOP_STAGE=6_cts $(OPENROAD) -exit $(TOP_FLOW)/report.tcl
+
+$(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route.hash | $(TOP_BUILD)/6_cts.odb
+	@$(RUN) top-route $(TOP_LOGS)/6_route.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/route.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final.hash | $(TOP_BUILD)/6_route.odb
+	@$(RUN) top-final $(TOP_LOGS)/6_final.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/final.tcl
+	@$(RUN) top-final-report $(TOP_LOGS)/6_final_report.log $(TOP_ENV) TOP_STAGE=6_final $(OPENROAD) -exit $(TOP_FLOW)/report.tcl
+
+$(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds.hash | $(TOP_BUILD)/6_final.odb
+	@$(RUN) top-gds $(TOP_LOGS)/6_gds.log klayout -b -r flow/common/gds.py -rd design=roach_tsc \
+	  -rd def_file=$(TOP_BUILD)/6_final.def -rd out=$@ \
+	  -rd lefs="$(ASAP7_LEFS) $(TILE_VIEWS)/farrow_tile.lef $(ASAP7)/lef/fakeram_256x64.lef" \
+	  -rd gds="$(ASAP7_GDS) $(TILE_VIEWS)/6_final.gds" -rd allow_empty=fakeram_256x64
+
+# Write the bump feed points for sign-off's IR drop analysis (committed)
+top-bumps: $(TOP_BUILD)/4_pdn.odb
+	@$(RUN) top-bumps $(TOP_LOGS)/bumps.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/bumps.tcl
 
 # Checks
 top-check: $(TOP_BUILD)/5_place.odb
@@ -197,3 +260,29 @@ early-top: $(TOP_BUILD)/1_synth.v
 
 test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile early-top
 	@echo "CI steps passed"
+
+# Sign-off of both levels
+# Every part runs even when an earlier one fails, so that one run lists all
+# misses. The recipe fails at the end if any part failed.
+
+SIGNOFF_LOG := build/signoff/make_signoff.log
+SIGNOFF_PARTS := tile tile-signoff top top-signoff sim-checks layout-checks
+
+.PHONY: signoff tile-signoff top-signoff
+
+tile-signoff: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/farrow_tile.lef
+	$(SIGNOFF) run signoff/farrow_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/farrow_tile
+
+top-signoff: $(TOP_BUILD)/6_final.gds
+	$(SIGNOFF) run signoff/roach_tsc.toml -j $(SIGNOFF_CORES) --out build/signoff/roach_tsc
+
+signoff:
+	@mkdir -p build/signoff
+	@start=$$(date +%s); failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "== make signoff: $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "make signoff: $$seconds s, failed:$${failed:- none}" | tee -a $(SIGNOFF_LOG); \
+	test -z "$$failed"

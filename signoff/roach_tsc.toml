@@ -1,10 +1,13 @@
-include = "signoff/roach_tsc.limits.toml"
+include = ["signoff/roach_tsc.limits.toml", "signoff/roach_tsc.bumps.toml"]
 design = "designs/roach_tsc.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/roach_tsc/1_synth.v"
-odb = "build/roach_tsc/6_final.odb"
+odb = "build/roach_tsc/$stage.odb"
 gds = "build/roach_tsc/6_final.gds"
 
 [[mode]]

@@ -66,7 +66,8 @@ proc build_fanout_tree {net leaf_size branch_size leaf_cell branch_cell} {
         [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]] x y
       set name "[$net getName]_tree${level}_$index"
       set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
-      set branch [odb::dbNet_create $block $name]
+      # Name the net apart from its buffer, since Verilog keeps one namespace
+      set branch [odb::dbNet_create $block ${name}_net]
       foreach item $group {
         set iterm [lindex $item 0]
         $iterm disconnect

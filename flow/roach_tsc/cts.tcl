@@ -1,0 +1,402 @@
+# Roach-TSC top clock trees
+
+source flow/roach_tsc/setup.tcl
+source flow/roach_tsc/layout_settings.tcl
+source flow/roach_tsc/clock_tree.tcl
+source flow/common/fanout_trees.tcl
+set start [clock seconds]
+set reports $build/reports
+
+read_db $build/5_place.odb
+read_sdc constraints/roach_tsc.func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal ${top_min_routing_layer}-${top_max_routing_layer} -clock $clock_routing_layers
+apply_dont_use
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Take the tiles off dac_clk
+set dac_clock_net [[$block findBTerm dac_clk] getNet]
+set tile_clock_pins {}
+foreach iterm [$dac_clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "farrow_tile"} {
+    lappend tile_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+if {[llength $tile_clock_pins] != 16} {
+  error "expected 16 tile clock pins on dac_clk, found [llength $tile_clock_pins]"
+}
+
+# Split each clock gate whose registers spread wide into copies by location
+# A gate whose tree spans a band, such as the output register's, clocks its
+# far registers late. Each copy shares the gate's enable and drives one
+# compact group of its registers, and joins the tap nearest to it.
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne $dac_clock_net} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [iterm_centre $iterm] x y
+      lappend sinks [list $iterm [to_dbu $x] [to_dbu $y]]
+    }
+  }
+  if {[llength $sinks] <= $gate_split_size} {
+    continue
+  }
+  set groups [split_by_location $sinks $gate_split_size]
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_[incr gate_copies]"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$inst getName]_copy_${gate_copies}_clock"]
+    [$copy findITerm GCLK] connect $copy_net
+    set xs {}
+    set ys {}
+    foreach item $group {
+      lassign $item iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      lappend xs $x
+      lappend ys $y
+    }
+    $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $copy setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement
+puts "CLOCK $gate_copies clock gate copies for groups of at most $gate_split_size registers"
+set top_sinks [$dac_clock_net getITerms]
+
+# Find the tile columns, the central channel and the bands
+set columns {}
+set row_tops {}
+set row_bottoms {}
+foreach iterm $tile_clock_pins {
+  lassign [iterm_centre $iterm] x y
+  dict lappend columns [format %.3f $x] $iterm
+  set box [[$iterm getInst] getBBox]
+  lappend row_tops [to_microns [$box yMax]]
+  lappend row_bottoms [to_microns [$box yMin]]
+}
+set column_xs [lsort -real [dict keys $columns]]
+if {[llength $column_xs] != 8} {
+  error "expected 8 tile columns, found [llength $column_xs]"
+}
+set array_bottom [tcl::mathfunc::min {*}$row_bottoms]
+set array_top [tcl::mathfunc::max {*}$row_tops]
+set lower_row_top [tcl::mathfunc::min {*}$row_tops]
+set upper_row_bottom [tcl::mathfunc::max {*}$row_bottoms]
+set channel_y [expr {($lower_row_top + $upper_row_bottom) / 2}]
+set north_y [expr {($array_top + [to_microns [$core yMax]]) / 2}]
+set south_y [expr {([to_microns [$core yMin]] + $array_bottom) / 2}]
+
+# Put each column's tap in the middle of the channel west of its tiles
+set tap_xs [lmap x $column_xs {expr {$x - $channel_width / 2}}]
+set root_x [expr {([lindex $tap_xs 0] + [lindex $tap_xs 7]) / 2}]
+
+# Run the trunk from the port up the west band and along the central channel
+# The trunk climbs between the two SRAM columns, where only logic lies.
+set sram_west_edge {}
+set sram_east_edge {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend sram_east_edge [to_microns [$box xMax]]
+    lappend sram_west_edge [to_microns [$box xMin]]
+  }
+}
+set spine_x [expr {([tcl::mathfunc::min {*}$sram_east_edge] + [tcl::mathfunc::max {*}$sram_west_edge]) / 2}]
+set port_box [[lindex [[$block findBTerm dac_clk] getBPins] 0] getBBox]
+set entry_x [expr {[to_microns [$core xMin]] + 2.0}]
+set entry_y [expr {max([to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]], [to_microns [$core yMin]] + 1.0)}]
+set clock_tree_buffers {}
+set root_net [clock_route clock_trunk $dac_clock_net \
+  [list [list $entry_x $entry_y] [list $entry_x $entry_y] [list $spine_x $entry_y] [list $spine_x $channel_y] [list $root_x $channel_y]] \
+  $trunk_spacing]
+set spine_top_net [lindex $clock_route_corners 2]
+puts [format "CLOCK trunk from (%.1f, %.1f) by x %.1f to the root at (%.1f, %.1f), %d buffers" \
+  $entry_x $entry_y $spine_x $root_x $channel_y [llength $clock_tree_buffers]]
+
+# Branch the H-tree in the central channel, two ways at each level
+set level_nets [list $root_net]
+set level_xs [list $root_x]
+foreach level {1 2 3} span {4 2 1} {
+  set next_nets {}
+  set next_xs {}
+  foreach net $level_nets index [lsearch -all $level_xs *] {
+    foreach side {0 1} {
+      set first [expr {$index * 2 * $span + $side * $span}]
+      set last [expr {$first + $span - 1}]
+      set branch_x [expr {([lindex $tap_xs $first] + [lindex $tap_xs $last]) / 2}]
+      lappend next_nets [clock_buffer "clock_htree_${level}_[expr {$index * 2 + $side}]" $net $branch_x $channel_y]
+      lappend next_xs $branch_x
+    }
+  }
+  set level_nets $next_nets
+  set level_xs $next_xs
+}
+set column_nets $level_nets
+
+# Drive the two tiles of each column from its tap
+foreach net $column_nets x $column_xs {
+  foreach iterm [dict get $columns $x] {
+    $iterm connect $net
+  }
+}
+puts "CLOCK H-tree with [llength $clock_tree_buffers] buffers in all to 16 tile clock pins"
+
+# Branch north and south from each column tap into the bands
+# The sample and output registers and the rest of the bands' logic hang on
+# these taps, so they are clocked through the same trunk and H-tree as the
+# tiles, with one more buffer for the climb out of the channel.
+set taps {}
+foreach net $column_nets x $tap_xs index {0 1 2 3 4 5 6 7} {
+  dict set taps north_$index [list [clock_buffer "clock_tap_north_$index" $net $x $north_y] $x $north_y]
+  dict set taps south_$index [list [clock_buffer "clock_tap_south_$index" $net $x $south_y] $x $south_y]
+}
+
+# Branch into the west band where the trunk turns east
+# The west band's registers sit mostly behind clock gates with large trees
+# of their own, so their taps are fed early and padded up to the tiles.
+set west_net [clock_buffer clock_west_entry $spine_top_net $spine_x $channel_y]
+set west_bottom [to_microns [$core yMin]]
+set west_top [to_microns [$core yMax]]
+set west_xs [list [expr {([to_microns [$core xMin]] + $spine_x) / 2}] $spine_x [expr {($spine_x + [lindex $tap_xs 0]) / 2}]]
+foreach half {lower upper} {
+  if {$half eq "lower"} {
+    set half_y [expr {($west_bottom + $channel_y) / 2}]
+  } else {
+    set half_y [expr {($channel_y + $west_top) / 2}]
+  }
+  set half_net [clock_buffer "clock_west_$half" $west_net $spine_x $half_y]
+  foreach row {0 1} {
+    set y [expr {$half_y + ($row - 0.5) * ($channel_y - $west_bottom) / 2}]
+    foreach x $west_xs column {0 1 2} {
+      dict set taps west_${half}_${row}_$column [list [clock_buffer "clock_tap_west_${half}_${row}_$column" $half_net $x $y] $x $y]
+    }
+  }
+}
+
+# Hang every top sink on its nearest tap
+# Each tap drives two nets, one for the clock gates and one for the
+# registers and SRAMs, so that the two kinds can be delayed apart: a gated
+# register is clocked a gate and a subtree later than an ungated one.
+set tap_nets [dict create]
+set gate_pins {}
+foreach iterm $top_sinks {
+  lassign [iterm_centre $iterm] x y
+  set best ""
+  set best_distance 1e9
+  dict for {name tap} $taps {
+    lassign $tap net tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  lassign [dict get $taps $best] net tap_x tap_y
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set kind gates
+    lappend gate_pins $iterm
+  } else {
+    set kind registers
+  }
+  if {![dict exists $tap_nets $best $kind]} {
+    dict set tap_nets $best $kind [clock_buffer "clock_tap_${best}_$kind" $net $tap_x $tap_y]
+  }
+  $iterm disconnect
+  $iterm connect [dict get $tap_nets $best $kind]
+}
+dict for {name kinds} $tap_nets {
+  puts "CLOCK tap $name: [join [lmap {kind net} $kinds {string cat [llength [$net getITerms]] " " $kind}] {, }] (driver included)"
+}
+
+# Legalize the scripted buffers and fix them in place
+detailed_placement
+foreach buffer $clock_tree_buffers {
+  $buffer setPlacementStatus FIRM
+}
+stage_done h_tree $start
+
+# Build the local trees below the taps, the clock gates and fab_clk
+set tree_nets {}
+dict for {name kinds} $tap_nets {
+  dict for {kind net} $kinds {
+    lappend tree_nets [$net getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm fab_clk] getNet] getName]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+repair_clock_inverters
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+stage_done local_trees $start
+
+# Match every group of top registers to the tiles' registers at SS
+# Each tile's registers are clocked its own insertion after its clock pin.
+# The ungated registers of each tap are one group, and the registers
+# behind each clock gate another. Each group is delayed toward the mean of
+# the tiles' arrivals by buffers at its tap or at its gate's clock pin, so
+# that the ports between the levels see one clock and the top's own paths
+# need little hold repair.
+set tile_pin_names [lmap iterm $tile_clock_pins {string cat [[$iterm getInst] getName] /dac_clk}]
+set tile_insertion [read_tile_insertion $tile_views]
+proc tile_register_arrival {corner} {
+  global tile_pin_names tile_insertion
+  set sum 0.0
+  foreach name $tile_pin_names {
+    set sum [expr {$sum + [pin_arrival $name $corner]}]
+  }
+  return [expr {$sum / [llength $tile_pin_names] + [dict get $tile_insertion $corner]}]
+}
+set group_roots [dict create]
+set group_pads [dict create]
+dict for {name kinds} $tap_nets {
+  if {[dict exists $kinds registers]} {
+    set net [dict get $kinds registers]
+    dict set group_roots [$net getName] $name
+    lassign [dict get $taps $name] tap_net x y
+    dict set group_pads $name [list net $net $x $y]
+  }
+}
+set sram_pins {}
+foreach iterm $top_sinks {
+  if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend sram_pins $name
+    dict set group_pads $name [list pin $iterm]
+  }
+}
+foreach iterm $gate_pins {
+  set inst [$iterm getInst]
+  dict set group_roots [[[$inst findITerm GCLK] getNet] getName] [$inst getName]
+  dict set group_pads [$inst getName] [list pin $iterm]
+}
+# Find the tap of each clock gate
+set gate_roots [dict create]
+dict for {name kinds} $tap_nets {
+  if {[dict exists $kinds gates]} {
+    dict set gate_roots [[dict get $kinds gates] getName] $name
+  }
+}
+array unset tap_of_net_cache
+set gate_taps [dict create]
+foreach iterm $gate_pins {
+  dict set gate_taps [[$iterm getInst] getName] [tap_of_net [$iterm getNet] $gate_roots]
+}
+
+# Delay the taps first, then single gates and SRAMs
+# Each tap's gate net is delayed by what its earliest gate group lacks, so
+# that the gates share most of their delay. Buffer counts are rounded down,
+# so each group approaches the target from below.
+set pad_count 0
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  set target [tile_register_arrival SS]
+  set means [tap_register_means $group_roots SS]
+  foreach name $sram_pins {
+    dict set means $name [pin_arrival $name SS]
+  }
+  set plan [dict create]
+  if {$round == 1} {
+    dict for {group mean} $means {
+      if {[dict exists $gate_taps $group]} {
+        set tap [dict get $gate_taps $group]
+        set lack [expr {$target - $mean}]
+        if {![dict exists $plan gates:$tap] || $lack < [dict get $plan gates:$tap]} {
+          dict set plan gates:$tap $lack
+        }
+      } elseif {[lindex [dict get $group_pads $group] 0] eq "net"} {
+        dict set plan $group [expr {$target - $mean}]
+      }
+    }
+  } else {
+    dict for {group mean} $means {
+      dict set plan $group [expr {$target - $mean}]
+    }
+  }
+  set added 0
+  dict for {group lack} $plan {
+    if {[string match gates:* $group]} {
+      set tap [string range $group 6 end]
+      lassign [dict get $taps $tap] tap_net x y
+      set pads [list net [dict get $tap_nets $tap gates] $x $y]
+    } else {
+      set pads [dict get $group_pads $group]
+    }
+    lassign $pads kind object x y
+    set step [expr {$kind eq "net" ? $pad_step : $gate_pad_step}]
+    set buffers [expr {int(floor($lack / $step))}]
+    for {set pad 0} {$pad < $buffers} {incr pad} {
+      set name "clock_pad_[incr pad_count]"
+      if {$kind eq "net"} {
+        set object [pad_clock_net $object $name $x $y]
+      } else {
+        pad_clock_pin $object $name
+      }
+      incr added
+    }
+  }
+  set values [dict values $means]
+  puts [format "CLOCK round %d: target %.1f ps, %d groups from %.1f to %.1f ps, %d pad buffers added" \
+    $round $target [dict size $means] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added]
+  if {$added == 0 && $round > 1} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {group mean} [tap_register_means $group_roots SS] {
+  puts [format "CLOCK group %s at %.1f ps" $group $mean]
+}
+foreach buffer $clock_tree_buffers {
+  $buffer setPlacementStatus FIRM
+}
+foreach corner {SS FF} {
+  set pins [lmap name $tile_pin_names {pin_arrival $name $corner}]
+  puts [format "CLOCK %s: tile clock pins from %.1f to %.1f ps, tiles' registers at %.1f ps, top registers at %.1f ps" \
+    $corner [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \
+    [tile_register_arrival $corner] [mean_clock_arrival dac_clk $corner]]
+}
+stage_done clock_match $start
+write_db $build/6_cts_trees.odb
+
+# Source the constraints again against the built trees
+set ::clock_tree_built 1
+read_sdc constraints/roach_tsc.func.sdc
+
+# Repair slew and load, then setup, then hold at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -hold -hold_margin $cts_hold_margin -allow_setup_violations
+detailed_placement -max_displacement {40 110}
+check_placement -verbose
+global_connect
+stage_done repair_timing $start
+
+write_db $build/6_cts.odb
+stage_done cts $start

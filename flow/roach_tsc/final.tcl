@@ -1,0 +1,25 @@
+# Roach-TSC top final database, parasitics and netlist
+
+source flow/roach_tsc/setup.tcl
+source flow/roach_tsc/layout_settings.tcl
+set start [clock seconds]
+
+read_db $build/6_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/roach_tsc.func.sdc
+
+# Write the hand-off database and netlist
+# They are written ahead of extraction, which drops the router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_sdc $build/6_final.sdc
+
+# Extract the routed wires
+# M8 and M9 carry only power, and the platform's tables give them no
+# resistance, so they are set to the extraction rules' values first.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+stage_done final $start

@@ -1,0 +1,25 @@
+# Roach-TSC clock tree and routing settings
+
+# Clock trees
+# The trunk and H-tree use one strong buffer throughout, so that every
+# branch has the same mix of cells and wire from SS to FF.
+# Scripted buffers stand about 150 um apart on M6 and M7, which is faster
+# than closer buffers on M5.
+set clock_tree_cell BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_estimate_layer M6
+set clock_routing_layers M5-M7
+set channel_width 11.988
+set trunk_spacing 150.0
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set pad_step 26.0
+set gate_pad_cell BUFx4_ASAP7_75t_L
+set gate_pad_step 28.0
+set pad_rounds 5
+set gate_split_size 24
+set cts_hold_margin 10
+
+# Routing
+set route_layer_adjustment 0.25
+set route_threads [env_or TOP_ROUTE_THREADS $::env(TOP_THREADS)]

@@ -57,7 +57,7 @@ $(TILE_STAMPS)/cts.hash: $(TILE_STAMPS)/place.hash FORCE
 $(TILE_STAMPS)/route.hash: $(TILE_STAMPS)/cts.hash FORCE
 	@$(STAMP) $@ $< $(TILE_FLOW)/route.tcl $(TILE_FLOW)/report.tcl $(TILE_SDC) $(TILE_COMMON)
 $(TILE_STAMPS)/final.hash: $(TILE_STAMPS)/route.hash FORCE
-	@$(STAMP) $@ $< $(TILE_FLOW)/final.tcl $(TILE_FLOW)/report.tcl $(TILE_SDC) $(TILE_COMMON)
+	@$(STAMP) $@ $< $(TILE_FLOW)/final.tcl flow/common/fill.tcl $(TILE_FLOW)/report.tcl $(TILE_SDC) $(TILE_COMMON)
 $(TILE_STAMPS)/gds.hash: $(TILE_STAMPS)/final.hash FORCE
 	@$(STAMP) $@ $< flow/common/gds.py
 $(TILE_STAMPS)/abstract.hash: $(TILE_STAMPS)/final.hash FORCE
@@ -163,7 +163,7 @@ $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash $(TILE_VIEWS)/farrow_tile_SS.cl
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.hash FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/route.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_COMMON)
 $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.hash FORCE
-	@$(STAMP) $@ $< $(TOP_FLOW)/final.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_COMMON)
+	@$(STAMP) $@ $< $(TOP_FLOW)/final.tcl flow/common/fill.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_COMMON)
 $(TOP_STAMPS)/gds.hash: $(TOP_STAMPS)/final.hash $(TILE_VIEWS)/6_final.gds FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS)/6_final.gds flow/common/gds.py
 

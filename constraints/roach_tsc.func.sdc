@@ -108,3 +108,12 @@ set_input_delay {*}$fab_outside -max 1000 [get_ports {scan_in[19]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fab_outside -max 1000 [get_ports {scan_out[19]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[19]}]
+
+# The scan ports carry data only in shift mode, whose constraints time them
+# at 10 ns. In functional mode no scan input is captured and no scan output
+# is sampled, so the budgets above stay for the record and the paths are
+# cut. Each scan_in reaches only the SI pin that starts its chain, and each
+# scan_out is driven only by its chain's last flop, as check-scan-top shows.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+

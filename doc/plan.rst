@@ -464,26 +464,47 @@ Clock plan
 ----------
 
 ``dac_clk`` enters at the southwest corner. The insertion budget at SS is
-595 ps, shared as follows.
+595 ps from the port to any register, shared as follows.
 
 ==================================  ==============
 Segment                             Budget at SS
 ==================================  ==============
-port driving cell                   25 ps
-dac_clk pin to a tile's clock pin   330 ps
+port driving cell and trunk         355 ps
 tile clock pin to its registers     240 ps
 skew over all tiles' registers      100 ps, every corner
 port registers of either level      within 30 ps of their mean, SS and FF
 ==================================  ==============
 
-A buffered trunk runs from the southwest corner up the west band and along the
-central channel to the root of an H-tree, which sits where the paths to
-columns 0 and 7 are equal. The H-tree in the channels reaches each tile's
-clock pin. The top's register banks hang on branches matched to a tile pin
-plus the tile's own insertion, padded with the trunk's mix of buffers and
-wire so that they track from SS to FF. The tile's own insertion is measured
-once its tree is built, before the top's branches are fixed. ``fab_clk`` has a
-small tree in the west band.
+The built tree takes about 20 ps more than its share to the tile clock pins
+and about 70 ps less inside the tile, as the top clock tree run record
+shows.
+
+A buffered trunk runs from the southwest corner up the west band, between
+the two SRAM columns, and along the central channel to the root of an
+H-tree, which sits midway between the clock pins of columns 0 and 7. The
+H-tree branches twice in the central channel and ends in a tap in the
+channel west of each column, which drives the clock pins of the column's
+two tiles. The trunk and H-tree use one buffer (BUFx16f) every 150 um at
+most, routed on M5 to M7, and are placed by script.
+
+The top's registers hang on taps of their own. A band buffer beside each
+level-2 buffer of the H-tree feeds a tap in the north band and a tap in the
+south band above and below each column. A branch that leaves the trunk
+where it turns east feeds twelve taps in the west band. Each tap drives
+three nets, one for its clock gates, one for its ungated registers and one
+for its SRAMs, and the tree builder builds the local trees below those nets
+and below every clock gate. A clock gate with more than 24 registers is
+first split by location into copies that share its enable.
+
+The top's registers are then matched to the tiles' registers, which are
+clocked the tile's own insertion after its clock pin. Every group (the
+ungated registers of a tap, the registers of one clock gate, one SRAM) is
+delayed toward that arrival by buffers at its tap or at its gate's clock
+pin, so the ports between the levels see one clock. Each SRAM is matched
+70 ps earlier, because its inputs need 50 ps of hold and its read path has
+time to spare. The tile's own insertion is measured when its timing views
+are written, before the top's tree is built. ``fab_clk`` has a small tree
+in the west band.
 
 Power plan
 ----------

@@ -2,6 +2,7 @@
 
 source flow/common/openroad.tcl
 source flow/farrow_tile/settings.tcl
+source flow/common/fill.tcl
 set start [clock seconds]
 set reports $build/reports
 
@@ -9,6 +10,14 @@ read_db $build/6_route.odb
 read_corners {SS FF}
 set ::clock_tree_built 1
 read_sdc $func_sdc
+
+# Check antennas on the routed wires
+check_antennas -report_file $reports/6_route_antenna.rpt
+
+# Fill the empty sites
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 # Write the hand-off database and netlist
 # They are written ahead of extraction, which drops the router's patches.

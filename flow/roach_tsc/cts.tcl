@@ -129,6 +129,7 @@ puts [format "CLOCK trunk from (%.1f, %.1f) by x %.1f to the root at (%.1f, %.1f
 # Branch the H-tree in the central channel, two ways at each level
 set level_nets [list $root_net]
 set level_xs [list $root_x]
+set pair_nets {}
 foreach level {1 2 3} span {4 2 1} {
   set next_nets {}
   set next_xs {}
@@ -139,6 +140,9 @@ foreach level {1 2 3} span {4 2 1} {
       set branch_x [expr {([lindex $tap_xs $first] + [lindex $tap_xs $last]) / 2}]
       lappend next_nets [clock_buffer "clock_htree_${level}_[expr {$index * 2 + $side}]" $net $branch_x $channel_y]
       lappend next_xs $branch_x
+      if {$level == 2} {
+        lappend pair_nets [clock_buffer "clock_band_[expr {$index * 2 + $side}]" $net $branch_x $channel_y]
+      }
     }
   }
   set level_nets $next_nets
@@ -154,12 +158,15 @@ foreach net $column_nets x $column_xs {
 }
 puts "CLOCK H-tree with [llength $clock_tree_buffers] buffers in all to 16 tile clock pins"
 
-# Branch north and south from each column tap into the bands
+# Branch north and south into the bands above and below each column
 # The sample and output registers and the rest of the bands' logic hang on
-# these taps, so they are clocked through the same trunk and H-tree as the
-# tiles, with one more buffer for the climb out of the channel.
+# these taps. Their branch leaves the H-tree beside each level-2 buffer, so
+# it is a level shorter than the path to the tiles and leaves room for the
+# local trees and gates. Both hang on the same level-1 net at the same
+# place, which keeps the tiles' branches matched.
 set taps {}
-foreach net $column_nets x $tap_xs index {0 1 2 3 4 5 6 7} {
+foreach x $tap_xs index {0 1 2 3 4 5 6 7} {
+  set net [lindex $pair_nets [expr {$index / 2}]]
   dict set taps north_$index [list [clock_buffer "clock_tap_north_$index" $net $x $north_y] $x $north_y]
   dict set taps south_$index [list [clock_buffer "clock_tap_south_$index" $net $x $south_y] $x $south_y]
 }
@@ -187,9 +194,9 @@ foreach half {lower upper} {
 }
 
 # Hang every top sink on its nearest tap
-# Each tap drives two nets, one for the clock gates and one for the
-# registers and SRAMs, so that the two kinds can be delayed apart: a gated
-# register is clocked a gate and a subtree later than an ungated one.
+# Each tap drives a net for its clock gates, one for its registers and one
+# for its SRAMs, so that each kind can be delayed apart: a gated register is
+# clocked a gate and a subtree later than an ungated one.
 set tap_nets [dict create]
 set gate_pins {}
 foreach iterm $top_sinks {
@@ -205,9 +212,12 @@ foreach iterm $top_sinks {
     }
   }
   lassign [dict get $taps $best] net tap_x tap_y
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[string match ICG* $master]} {
     set kind gates
     lappend gate_pins $iterm
+  } elseif {$master eq $sram_master} {
+    set kind srams
   } else {
     set kind registers
   }
@@ -318,7 +328,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
   set target [tile_register_arrival SS]
   set means [tap_register_means $group_roots SS]
   foreach name $sram_pins {
-    dict set means $name [pin_arrival $name SS]
+    dict set means $name [expr {[pin_arrival $name SS] + $sram_clock_lead}]
   }
   set plan [dict create]
   if {$round == 1} {

@@ -2,11 +2,21 @@
 
 source flow/roach_tsc/setup.tcl
 source flow/roach_tsc/layout_settings.tcl
+source flow/common/fill.tcl
 set start [clock seconds]
+set reports $build/reports
 
 read_db $build/6_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/roach_tsc.func.sdc
+
+# Check antennas on the routed wires
+check_antennas -report_file $reports/6_route_antenna.rpt
+
+# Fill the empty sites
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 # Write the hand-off database and netlist
 # They are written ahead of extraction, which drops the router's patches.

@@ -18,6 +18,11 @@ set gate_pad_cell BUFx4_ASAP7_75t_L
 set gate_pad_step 28.0
 set pad_rounds 5
 set gate_split_size 24
+
+# Clock each SRAM ahead of its registers
+# The SRAM's inputs need 50 ps of hold, and its read path has time to
+# spare, so its clock pin is matched 70 ps before the registers.
+set sram_clock_lead 70.0
 set cts_hold_margin 10
 
 # Routing

@@ -44,13 +44,5 @@ detailed_route \
   -verbose 1
 stage_done detailed_route $start
 
-# Check antennas on the routed wires
-check_antennas -report_file $reports/6_route_antenna.rpt
-
-# Fill the empty sites
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 write_db $build/6_route.odb
 stage_done route $start

@@ -1,0 +1,124 @@
+# Clock arrival at every register of the flat layout
+
+source tests/layout/flat_read.tcl
+source tests/layout/flat_link.tcl
+set out $::env(LAYOUT_OUT)
+file mkdir $out
+if {!$::clock_tree_built} {
+  puts "CLOCK FAIL: clock arrival needs propagated clocks"
+  exit 1
+}
+
+proc is_flop {inst} {
+  set cell [get_property $inst liberty_cell]
+  return [expr {$cell ne "" && [regexp {^S?DFF|^SDF} [get_name $cell]]}]
+}
+
+proc owner {name} {
+  global tile_names
+  set slash [string first / $name]
+  if {$slash > 0 && [dict exists $tile_names [string range $name 0 [expr {$slash - 1}]]]} {
+    return [string range $name 0 [expr {$slash - 1}]]
+  }
+  return top
+}
+
+# Name the tile instances
+set tile_names [dict create]
+foreach tile $tiles {
+  dict set tile_names [get_full_name $tile] 1
+}
+
+# Measure each flop's clock arrival
+# The figure is the rising edge midway between the early and late arrival,
+# so the derates of the constraints do not widen the skew.
+puts "CLOCK measuring arrivals at $corner"
+set table [open $out/clock_$corner.tsv w]
+puts $table "pin\tclock\towner\tearly_ps\tlate_ps\tport"
+set arrivals [dict create]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![is_flop [get_cells -of_objects $pin]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      puts "CLOCK FAIL: no arrival at [get_full_name $pin]"
+      exit 1
+    }
+    dict set arrivals [get_full_name $pin] [list $clock_name $early $late]
+  }
+}
+puts "CLOCK [dict size $arrivals] flop clock pins"
+
+# Find the port registers of the top
+# Scan, mode, reset and clock ports are left out: the scan ports are timed
+# in shift only, the mode ports are static and dac_rst_n is asynchronous.
+set port_registers [dict create]
+proc mark_inputs {from} {
+  global port_registers
+  foreach end [get_fanout -from $from -endpoints_only -flat] {
+    if {![string match */D [get_full_name $end]]} {
+      continue
+    }
+    set inst [get_cells -of_objects $end]
+    if {[is_flop $inst]} {
+      dict set port_registers [get_full_name $inst]/CLK 1
+    }
+  }
+}
+proc mark_outputs {to} {
+  global port_registers
+  foreach start [get_fanin -to $to -startpoints_only -flat] {
+    set name [get_full_name $start]
+    if {[string match */CLK $name] && [is_flop [get_cells -of_objects $start]]} {
+      dict set port_registers $name 1
+    }
+  }
+}
+set top_inputs [get_ports {sample_data[*] sample_valid obs_data[*] obs_valid ahb_h*}]
+set top_outputs [get_ports {dac_data[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+mark_inputs $top_inputs
+mark_outputs $top_outputs
+puts "CLOCK [dict size $port_registers] port registers of the top"
+
+# Find the port registers of each tile
+# Its reset, scan and mode pins are left out for the same reasons.
+foreach tile $tiles {
+  set name [get_full_name $tile]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $tile] {
+    set port [string range [get_full_name $pin] [string length $name/] end]
+    if {[regexp {^(sample_in|cfg_|run)} $port]} {
+      lappend inputs $pin
+    } elseif {[regexp {^sample_out} $port]} {
+      lappend outputs $pin
+    }
+  }
+  mark_inputs $inputs
+  mark_outputs $outputs
+}
+puts "CLOCK [dict size $port_registers] port registers of both levels"
+
+# Write the table
+dict for {pin entry} $arrivals {
+  lassign $entry clock_name early late
+  puts $table [format "%s\t%s\t%s\t%.2f\t%.2f\t%d" $pin $clock_name [owner $pin] $early $late \
+    [dict exists $port_registers $pin]]
+}
+close $table
+set missing 0
+dict for {pin unused} $port_registers {
+  if {![dict exists $arrivals $pin]} {
+    incr missing
+  }
+}
+puts "CLOCK wrote $out/clock_$corner.tsv, $missing port registers without an arrival"
+set session [open $out/clock_$corner.info w]
+puts $session "parasitics_missing\t$parasitics_missing"
+puts $session "port_registers_missing\t$missing"
+close $session
+puts "CLOCK done in [expr {[clock seconds] - $session_start}] s"

@@ -26,7 +26,7 @@ TILE_LOGS := $(TILE_BUILD)/logs
 TILE_ENV := env TILE_THREADS=$(TILE_THREADS) TILE_RTL="$(TILE_RTL)"
 TILE_CHECK_ARGS ?=
 
-.PHONY: tile tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-cts tile-route tile-final tile-gds tile-abstract tile-check tile-slices tile-record tile-runtime tile-clean
+.PHONY: tile tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-final tile-gds tile-abstract tile-check tile-slices tile-record tile-runtime tile-clean
 
 tile: tile-gds tile-abstract
 tile-synth: $(TILE_BUILD)/1_synth.v
@@ -36,6 +36,7 @@ tile-pdn: $(TILE_BUILD)/4_pdn.odb
 tile-place: $(TILE_BUILD)/5_place.odb
 tile-cts: $(TILE_BUILD)/6_cts.odb
 tile-route: $(TILE_BUILD)/6_route.odb
+tile-eco: $(TILE_BUILD)/6_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 tile-abstract: $(TILE_BUILD)/farrow_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/farrow_tile_$(corner).lib)
@@ -56,7 +57,9 @@ $(TILE_STAMPS)/cts.hash: $(TILE_STAMPS)/place.hash FORCE
 	@$(STAMP) $@ $< $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/report.tcl $(TILE_SDC) $(TILE_COMMON)
 $(TILE_STAMPS)/route.hash: $(TILE_STAMPS)/cts.hash FORCE
 	@$(STAMP) $@ $< $(TILE_FLOW)/route.tcl $(TILE_FLOW)/report.tcl $(TILE_SDC) $(TILE_COMMON)
-$(TILE_STAMPS)/final.hash: $(TILE_STAMPS)/route.hash FORCE
+$(TILE_STAMPS)/eco.hash: $(TILE_STAMPS)/route.hash FORCE
+	@$(STAMP) $@ $< $(TILE_FLOW)/eco.tcl $(TILE_SDC) $(TILE_COMMON)
+$(TILE_STAMPS)/final.hash: $(TILE_STAMPS)/eco.hash FORCE
 	@$(STAMP) $@ $< $(TILE_FLOW)/final.tcl flow/common/fill.tcl $(TILE_FLOW)/report.tcl $(TILE_SDC) $(TILE_COMMON)
 $(TILE_STAMPS)/gds.hash: $(TILE_STAMPS)/final.hash FORCE
 	@$(STAMP) $@ $< flow/common/gds.py
@@ -88,7 +91,10 @@ $(TILE_BUILD)/6_cts.odb: $(TILE_STAMPS)/cts.hash | $(TILE_BUILD)/5_place.odb
 $(TILE_BUILD)/6_route.odb: $(TILE_STAMPS)/route.hash | $(TILE_BUILD)/6_cts.odb
 	@$(RUN) tile-route $(TILE_LOGS)/6_route.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/route.tcl
 
-$(TILE_BUILD)/6_final.odb: $(TILE_STAMPS)/final.hash | $(TILE_BUILD)/6_route.odb
+$(TILE_BUILD)/6_eco.odb: $(TILE_STAMPS)/eco.hash | $(TILE_BUILD)/6_route.odb
+	@$(RUN) tile-eco $(TILE_LOGS)/6_eco.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/eco.tcl
+
+$(TILE_BUILD)/6_final.odb: $(TILE_STAMPS)/final.hash | $(TILE_BUILD)/6_eco.odb
 	@$(RUN) tile-final $(TILE_LOGS)/6_final.log $(TILE_ENV) $(OPENROAD) -exit $(TILE_FLOW)/final.tcl
 
 $(TILE_BUILD)/6_final.gds: $(TILE_STAMPS)/gds.hash | $(TILE_BUILD)/6_final.odb
@@ -156,7 +162,7 @@ $(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/scan.hash FORCE
 $(TOP_STAMPS)/pdn.hash: $(TOP_STAMPS)/floorplan.hash FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_check.tcl $(TOP_COMMON)
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/pdn.hash FORCE
-	@$(STAMP) $@ $< $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl flow/common/fanout_trees.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py $(TOP_SDC) $(TOP_COMMON)
+	@$(STAMP) $@ $< $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/tile_drivers.tcl flow/common/fanout_trees.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash $(TILE_VIEWS)/farrow_tile_SS.clock $(TILE_VIEWS)/farrow_tile_FF.clock FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS)/farrow_tile_SS.clock $(TILE_VIEWS)/farrow_tile_FF.clock $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl flow/common/fanout_trees.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_COMMON)
@@ -271,10 +277,10 @@ SIGNOFF_PARTS := tile tile-signoff top top-signoff sim-checks layout-checks
 .PHONY: signoff tile-signoff top-signoff
 
 tile-signoff: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/farrow_tile.lef
-	$(SIGNOFF) run signoff/farrow_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/farrow_tile
+	$(SIGNOFF) run signoff/farrow_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/farrow_tile
 
 top-signoff: $(TOP_BUILD)/6_final.gds
-	$(SIGNOFF) run signoff/roach_tsc.toml -j $(SIGNOFF_CORES) --out build/signoff/roach_tsc
+	$(SIGNOFF) run signoff/roach_tsc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/roach_tsc
 
 signoff:
 	@mkdir -p build/signoff

@@ -111,8 +111,11 @@ proc ungated_source {net} {
 
 # Insert a buffer at a clock net's driver, ahead of all its loads
 # Returns the new net, which carries the loads.
-proc pad_clock_net {net name x y} {
+proc pad_clock_net {net name x y {cell ""}} {
   global clock_tree_cell clock_tree_buffers
+  if {$cell eq ""} {
+    set cell $clock_tree_cell
+  }
   set block [ord::get_db_block]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -120,7 +123,7 @@ proc pad_clock_net {net name x y} {
       lappend loads $iterm
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_tree_cell] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set output_net [odb::dbNet_create $block "${name}_clock"]
   $output_net setSigType CLOCK
   foreach iterm $loads {
@@ -199,11 +202,11 @@ proc tap_register_means {tap_nets corner} {
 }
 
 # Insert a buffer ahead of one clock pin
-proc pad_clock_pin {iterm name} {
-  global gate_pad_cell clock_tree_buffers
+proc pad_clock_pin {iterm name cell} {
+  global clock_tree_buffers
   set block [ord::get_db_block]
   set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_pad_cell] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set output_net [odb::dbNet_create $block "${name}_clock"]
   $output_net setSigType CLOCK
   $iterm disconnect

@@ -141,7 +141,7 @@ foreach level {1 2 3} span {4 2 1} {
       lappend next_nets [clock_buffer "clock_htree_${level}_[expr {$index * 2 + $side}]" $net $branch_x $channel_y]
       lappend next_xs $branch_x
       if {$level == 2} {
-        lappend pair_nets [clock_buffer "clock_band_[expr {$index * 2 + $side}]" $net $branch_x $channel_y]
+        lappend pair_nets [clock_buffer "clock_band_[expr {$index * 2 + $side}]" $root_net $branch_x $channel_y]
       }
     }
   }
@@ -160,10 +160,11 @@ puts "CLOCK H-tree with [llength $clock_tree_buffers] buffers in all to 16 tile 
 
 # Branch north and south into the bands above and below each column
 # The sample and output registers and the rest of the bands' logic hang on
-# these taps. Their branch leaves the H-tree beside each level-2 buffer, so
-# it is a level shorter than the path to the tiles and leaves room for the
-# local trees and gates. Both hang on the same level-1 net at the same
-# place, which keeps the tiles' branches matched.
+# these taps. Their branch leaves the H-tree root and runs to a band buffer
+# beside each level-2 buffer, so it is two levels shorter than the path to
+# the tiles and leaves room for the local trees and gates. The band buffers
+# lie in mirror pairs about the root, which keeps the tiles' branches
+# matched.
 set taps {}
 foreach x $tap_xs index {0 1 2 3 4 5 6 7} {
   set net [lindex $pair_nets [expr {$index / 2}]]
@@ -322,7 +323,8 @@ foreach iterm $gate_pins {
 # Delay the taps first, then single gates and SRAMs
 # Each tap's gate net is delayed by what its earliest gate group lacks, so
 # that the gates share most of their delay. Buffer counts are rounded down,
-# so each group approaches the target from below.
+# so each group approaches the target from below, first in strong buffers
+# and then in small ones.
 set pad_count 0
 for {set round 1} {$round <= $pad_rounds} {incr round} {
   set target [tile_register_arrival SS]
@@ -358,14 +360,20 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
       set pads [dict get $group_pads $group]
     }
     lassign $pads kind object x y
-    set step [expr {$kind eq "net" ? $pad_step : $gate_pad_step}]
+    if {$round <= $coarse_pad_rounds} {
+      set step [expr {$kind eq "net" ? $pad_step : $gate_pad_step}]
+      set cell [expr {$kind eq "net" ? $clock_tree_cell : $gate_pad_cell}]
+    } else {
+      set step $fine_pad_step
+      set cell $fine_pad_cell
+    }
     set buffers [expr {int(floor($lack / $step))}]
     for {set pad 0} {$pad < $buffers} {incr pad} {
       set name "clock_pad_[incr pad_count]"
       if {$kind eq "net"} {
-        set object [pad_clock_net $object $name $x $y]
+        set object [pad_clock_net $object $name $x $y $cell]
       } else {
-        pad_clock_pin $object $name
+        pad_clock_pin $object $name $cell
       }
       incr added
     }
@@ -373,7 +381,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
   set values [dict values $means]
   puts [format "CLOCK round %d: target %.1f ps, %d groups from %.1f to %.1f ps, %d pad buffers added" \
     $round $target [dict size $means] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added]
-  if {$added == 0 && $round > 1} {
+  if {$added == 0 && $round > $coarse_pad_rounds} {
     break
   }
   detailed_placement

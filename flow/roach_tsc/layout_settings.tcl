@@ -16,7 +16,10 @@ set clock_cluster_diameter 40
 set pad_step 26.0
 set gate_pad_cell BUFx4_ASAP7_75t_L
 set gate_pad_step 28.0
-set pad_rounds 5
+set pad_rounds 6
+set coarse_pad_rounds 4
+set fine_pad_cell BUFx2_ASAP7_75t_L
+set fine_pad_step 14.0
 set gate_split_size 24
 
 # Clock each SRAM ahead of its registers

@@ -3,6 +3,7 @@
 source flow/roach_tsc/setup.tcl
 source flow/common/fanout_trees.tcl
 source flow/roach_tsc/stitch.tcl
+source flow/roach_tsc/tile_drivers.tcl
 read_db $build/4_pdn.odb
 read_sdc constraints/roach_tsc.func.sdc
 
@@ -23,53 +24,17 @@ set_dont_use $slvt_cells
 # them again.
 remove_buffers
 
-# Give each tile its own copy of the tile reset register
-# One register that reaches all sixteen rst_n pins misses setup by the wire
-# across the array, so each tile gets a copy of the register and of the
-# inverter behind its QN, and placement puts the copy beside the tile.
-set block [ord::get_db_block]
-set db [ord::get_db]
-set tile_resets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "farrow_tile"} {
-    lappend tile_resets [$inst findITerm rst_n]
-  }
+# Give each tile its own copies of the registers that drive its controls
+# One register that reaches all sixteen tiles misses setup by the wire
+# across the array, so each tile gets a copy, placed above its column.
+set tile_control_pins {rst_n run cfg_write cfg_swap}
+for {set bit 0} {$bit < 5} {incr bit} {
+  lappend tile_control_pins "cfg_address\[$bit\]"
 }
-set reset_net [[lindex $tile_resets 0] getNet]
-set reset_inverter NULL
-foreach iterm [$reset_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set reset_inverter [$iterm getInst]
-  }
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend tile_control_pins "cfg_data\[$bit\]"
 }
-set reset_register NULL
-foreach iterm [[[$reset_inverter findITerm A] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set reset_register [$iterm getInst]
-  }
-}
-if {$reset_register eq "NULL" || ![[$reset_register getMaster] isSequential] || ![string match INV* [[$reset_inverter getMaster] getName]]} {
-  error "the tile reset is not driven by a register and an inverter"
-}
-foreach iterm [lrange $tile_resets 1 end] {
-  set tile [[$iterm getInst] getName]
-  regexp {lane\\?\[(\d+)\\?\]} $tile -> lane
-  set copy [odb::dbInst_create $block [$reset_register getMaster] "tile_reset_copy_$lane"]
-  foreach pin {CLK D SE} {
-    [$copy findITerm $pin] connect [[$reset_register findITerm $pin] getNet]
-  }
-  set copy_output [odb::dbNet_create $block "tile_reset_copy_${lane}_qn"]
-  [$copy findITerm QN] connect $copy_output
-  [$copy findITerm SI] connect $copy_output
-  set inverter [odb::dbInst_create $block [$reset_inverter getMaster] "tile_reset_inverter_$lane"]
-  [$inverter findITerm A] connect $copy_output
-  set copy_reset [odb::dbNet_create $block "tile_reset_$lane"]
-  [$inverter findITerm Y] connect $copy_reset
-  $iterm disconnect
-  $iterm connect $copy_reset
-}
-global_connect
-puts "CLONE tile reset register copied for [expr {[llength $tile_resets] - 1}] tiles"
+copy_tile_drivers $tile_control_pins
 
 # Place globally, driven by timing
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
@@ -78,6 +43,7 @@ global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 # The global placer leaves a few hundred cells in the channel blockages,
 # where the nearest rows lie across a tile, up to 110 um away.
 set channel_reach {40 110}
+place_tile_drivers
 detailed_placement -max_displacement $channel_reach
 
 # Stitch the top's own scan chains by location

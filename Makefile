@@ -62,7 +62,7 @@ $(TILE_STAMPS)/eco.hash: $(TILE_STAMPS)/route.hash FORCE
 $(TILE_STAMPS)/final.hash: $(TILE_STAMPS)/eco.hash FORCE
 	@$(STAMP) $@ $< $(TILE_FLOW)/final.tcl flow/common/fill.tcl $(TILE_FLOW)/report.tcl $(TILE_SDC) $(TILE_COMMON)
 $(TILE_STAMPS)/gds.hash: $(TILE_STAMPS)/final.hash FORCE
-	@$(STAMP) $@ $< flow/common/gds.py
+	@$(STAMP) $@ $< flow/common/gds.py flow/common/gds_picture.py
 $(TILE_STAMPS)/abstract.hash: $(TILE_STAMPS)/final.hash FORCE
 	@$(STAMP) $@ $< $(TILE_FLOW)/abstract.tcl $(TILE_SDC) $(TILE_COMMON)
 
@@ -100,6 +100,8 @@ $(TILE_BUILD)/6_final.odb: $(TILE_STAMPS)/final.hash | $(TILE_BUILD)/6_eco.odb
 $(TILE_BUILD)/6_final.gds: $(TILE_STAMPS)/gds.hash | $(TILE_BUILD)/6_final.odb
 	@$(RUN) tile-gds $(TILE_LOGS)/6_gds.log klayout -b -r flow/common/gds.py -rd design=farrow_tile \
 	  -rd def_file=$(TILE_BUILD)/6_final.def -rd out=$@ -rd lefs="$(ASAP7_LEFS)" -rd gds="$(ASAP7_GDS)"
+	@$(RUN) tile-gds-picture $(TILE_LOGS)/6_gds_picture.log klayout -b -r flow/common/gds_picture.py \
+	  -rd gds=$@ -rd out=$(TILE_BUILD)/reports/farrow_tile_routed.png -rd width=300
 
 $(TILE_BUILD)/farrow_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/farrow_tile_$(corner).lib $(TILE_BUILD)/farrow_tile_$(corner).clock) &: $(TILE_STAMPS)/abstract.hash | $(TILE_BUILD)/6_final.odb
 	@for corner in $(TILE_CORNERS); do \
@@ -211,6 +213,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds.hash | $(TOP_BUILD)/6_final.odb
 	  -rd def_file=$(TOP_BUILD)/6_final.def -rd out=$@ \
 	  -rd lefs="$(ASAP7_LEFS) $(TILE_VIEWS)/farrow_tile.lef $(ASAP7)/lef/fakeram_256x64.lef" \
 	  -rd gds="$(ASAP7_GDS) $(TILE_VIEWS)/6_final.gds" -rd allow_empty=fakeram_256x64
+	@$(RUN) top-gds-picture $(TOP_LOGS)/6_gds_picture.log klayout -b -r flow/common/gds_picture.py \
+	  -rd gds=$@ -rd out=$(TOP_BUILD)/reports/roach_tsc_routed.png -rd width=800
 
 # Write the bump feed points for sign-off's IR drop analysis (committed)
 top-bumps: $(TOP_BUILD)/4_pdn.odb

@@ -185,11 +185,24 @@ for inst in block.getInsts():
         plain.append(inst.getName())
 check(not plain, f"every flop is a scan flop ({len(flops)} SDFH, {len(plain)} others)")
 
+def scan_inputs(net, depth=0):
+    """SI pins on a net, looking through buffers that repair put in the chain."""
+    found = []
+    for iterm in net.getITerms():
+        name = iterm.getInst().getMaster().getName()
+        if iterm.getMTerm().getName() == "SI":
+            found.append(iterm)
+        elif name.startswith("BUF") and iterm.getMTerm().getName() == "A" and depth < 8:
+            output = iterm.getInst().findITerm("Y").getNet()
+            if output is not None:
+                found += scan_inputs(output, depth + 1)
+    return found
+
+
 visited = set()
 net = block.findBTerm("scan_in").getNet()
 while net is not None:
-    following = [iterm for iterm in net.getITerms()
-                 if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in visited]
+    following = [iterm for iterm in scan_inputs(net) if iterm.getInst().getName() not in visited]
     if len(following) != 1:
         break
     inst = following[0].getInst()

@@ -55,33 +55,39 @@ puts "CLOCK [dict size $arrivals] flop clock pins"
 
 # Find the port registers of the top
 # Scan, mode, reset and clock ports are left out: the scan ports are timed
-# in shift only, the mode ports are static and dac_rst_n is asynchronous.
+# in shift only, the mode ports are static and dac_rst_n is asynchronous. A
+# register counts only on the clock of its port, so the synchronizers behind
+# the AHB ports, which run on dac_clk, stay out.
 set port_registers [dict create]
-proc mark_inputs {from} {
-  global port_registers
+proc mark {pin clock_name} {
+  global port_registers arrivals
+  if {[dict exists $arrivals $pin]} {
+    if {[lindex [dict get $arrivals $pin] 0] eq $clock_name} {
+      dict set port_registers $pin 1
+    }
+  } elseif {[is_flop [get_cells -of_objects [get_pins $pin]]]} {
+    # Keep a flop that no clock reaches, so that it counts as missing
+    dict set port_registers $pin 1
+  }
+}
+proc mark_inputs {from clock_name} {
   foreach end [get_fanout -from $from -endpoints_only -flat] {
-    if {![string match */D [get_full_name $end]]} {
-      continue
-    }
-    set inst [get_cells -of_objects $end]
-    if {[is_flop $inst]} {
-      dict set port_registers [get_full_name $inst]/CLK 1
+    if {[string match */D [get_full_name $end]]} {
+      mark [get_full_name [get_cells -of_objects $end]]/CLK $clock_name
     }
   }
 }
-proc mark_outputs {to} {
-  global port_registers
+proc mark_outputs {to clock_name} {
   foreach start [get_fanin -to $to -startpoints_only -flat] {
-    set name [get_full_name $start]
-    if {[string match */CLK $name] && [is_flop [get_cells -of_objects $start]]} {
-      dict set port_registers $name 1
+    if {[string match */CLK [get_full_name $start]]} {
+      mark [get_full_name $start] $clock_name
     }
   }
 }
-set top_inputs [get_ports {sample_data[*] sample_valid obs_data[*] obs_valid ahb_h*}]
-set top_outputs [get_ports {dac_data[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-mark_inputs $top_inputs
-mark_outputs $top_outputs
+mark_inputs [get_ports {sample_data[*] sample_valid obs_data[*] obs_valid}] dac_clk
+mark_outputs [get_ports {dac_data[*]}] dac_clk
+mark_inputs [get_ports {ahb_h*}] fab_clk
+mark_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}] fab_clk
 puts "CLOCK [dict size $port_registers] port registers of the top"
 
 # Find the port registers of each tile
@@ -98,8 +104,8 @@ foreach tile $tiles {
       lappend outputs $pin
     }
   }
-  mark_inputs $inputs
-  mark_outputs $outputs
+  mark_inputs $inputs dac_clk
+  mark_outputs $outputs dac_clk
 }
 puts "CLOCK [dict size $port_registers] port registers of both levels"
 

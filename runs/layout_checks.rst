@@ -1,0 +1,180 @@
+Layout checks of the hierarchy
+==============================
+
+``make layout-checks`` runs the project's own checks of the targets that
+sign-off does not measure. It is part of ``make signoff``. Each check is also
+a target of its own:
+
+=====================  ==========================================================
+Target                 What it judges
+=====================  ==========================================================
+``check-flat-timing``  setup and hold of the whole hierarchy, the top's netlist
+                       linked with the tile's in all sixteen instances, func and
+                       shift at SS and FF, one ``sta`` session each, four at once
+``check-clock``        dac_clk insertion delay into the tiles at SS (595 ps), skew
+                       over all tiles' flops at SS, TT and FF (100 ps), and the
+                       port registers of both levels against their common mean
+                       at SS and FF (30 ps)
+``check-slvt``         SLVT share of cells in the top, the tile and the whole
+                       block (35%)
+``check-outline``      starting utilization, both outlines, and every channel
+                       between tiles (12 um)
+``check-banks``        bank displacement from its slice on the final tile
+                       (1.5 um), and the tile's own sign-off timing on the same
+                       database
+``check-ir``           static IR drop of tile (0.5%) and top (2.5%) and their
+                       sum (3%) on VDD and VSS
+=====================  ==========================================================
+
+By default the checks read the sign-off output of both levels
+(``build/signoff/farrow_tile`` and ``build/signoff/roach_tsc``) and the final
+databases. A missing file, a session that does not finish, or a net without
+full parasitics is a failure. You can point them at other views with
+``LAYOUT_TOP``, ``LAYOUT_TILE``, ``LAYOUT_TILE_DB`` and ``LAYOUT_TOP_DB``.
+``make layout-views`` writes such views (netlist and parasitics estimated from
+placement) from any unrouted database, for example::
+
+  make layout-views LAYOUT_VIEWS=late LAYOUT_VIEW_TILE_DB=build/farrow_tile/6_final.odb \
+    LAYOUT_VIEW_TOP_DB=build/roach_tsc/6_cts.odb
+  make check-clock LAYOUT_TOP=build/layout_checks/late/roach_tsc LAYOUT_TILE=build/layout_checks/late/farrow_tile
+
+The flat run reads the committed SDC after setting ``clock_tree_built``, so
+the mean clock arrival and the port budgets are those of the flat layout.
+Clock arrival is taken midway between the early and the late arrival of the
+rising edge, as sign-off takes it, and the late figure is printed beside it.
+
+Inputs of these runs
+--------------------
+
+No sign-off run of either level had finished, so every figure below comes
+from stand-in views with parasitics estimated from placement. They are no
+result of the design.
+
+========  ==========================================  ====================================
+Set       Tile                                        Top
+========  ==========================================  ====================================
+placed    ``5_place.odb``                             ``5_place.odb``
+first     ``6_cts.odb``                               ``6_cts_trees.odb``, trees only
+late      ``6_final.odb`` (routed, placement RC)      ``6_cts.odb``, before routing
+========  ==========================================  ====================================
+
+The late set has 416,206 cells (24,450 per tile, 24,998 in the top).
+
+Figures on the late set
+-----------------------
+
+==========================================  ================  ===========  ========
+Figure                                      Value             Limit        Verdict
+==========================================  ================  ===========  ========
+setup WNS func SS / FF                      -479.5 / -147.6   0            fail
+hold WNS func SS / FF                       -137.6 / -230.3   0            fail
+setup WNS shift SS / FF                     +7598.4 / +7781.6 0            pass
+hold WNS shift SS / FF                      +9.0 / -83.0      0            fail
+insertion delay at SS (late arrival)        859.1 (921.5) ps  595 ps       fail
+skew over 19,824 tile flops SS / TT / FF    34.0 / 28.5 /     100 ps       pass
+                                            26.2 ps
+dac_clk port registers from mean, SS / FF   191.5 / 200.9 ps  30 ps        fail
+fab_clk port registers from mean, SS / FF   5.4 / 4.6 ps      30 ps        pass
+SLVT top / tile / block                     0.44 / 8.46 /     35%          pass
+                                            7.98%
+==========================================  ================  ===========  ========
+
+The worst setup path at SS runs from the ``test_mode`` port to a clock gate
+in lane 15, and the worst hold path at SS from ``capture.sample_word[7]`` to
+the scan input of ``tile_rst_n``. Neither level had its hold repair after
+the tree when these databases were written.
+
+The tiles' port registers arrive at 825 to 859 ps at SS, while those of the
+top spread from 651 ps (the observation capture registers) to 976 ps (the
+``dac_data`` output registers). The top's branches are therefore not yet
+matched to a tile pin plus the tile's own insertion. The total insertion of
+859 ps at SS is 264 ps over its limit.
+
+The outline check on the placed top and the routed tile passed: tile 58.0%
+at the floorplan and 51.08 x 100.98 um (1.98), top 52.3% and
+597.5 x 304.6 um (1.96), and the 22 channels between tiles 11.340 to
+11.988 um. Every bank of the routed tile lies in its slice (largest
+displacement 0.000 um), but ``check-banks`` fails because the tile's sign-off
+report, which holds its timing, does not exist yet.
+
+Flat sessions took 375 to 388 s in func and 132 to 141 s in shift, about
+6.5 minutes for all four at once with 4 threads each. A flat session on the
+placed set used 2.5 GB. The clock sessions took about 4 minutes for three
+corners at once, and up to 7.2 GB each on the placed set, whose clock nets
+had no tree.
+
+What the checks found on the way
+--------------------------------
+
+On the first set, 4,771 nets had only part of their parasitics. The fanout
+tree buffers carried the same names as the nets that they drove, so the
+SPEF reader took the node ``net3177_tree0_0:0`` for a pin of the buffer and
+dropped it (``Warning 1652 ... pin net3177_tree0_0:0 not found``). The flow
+has since named the nets apart, and the late set has no such net.
+
+The first top tree database also held 62 nets and cells whose names
+contained spaces, which a Verilog reader cannot parse
+(``Error: 171 ... final.v line 19829, syntax error``). The stand-in views
+replace the spaces and print how many they replaced. The later tree
+database has none.
+
+Bad inputs
+----------
+
+Each check was run once on a deliberately bad input, written by
+``tests/layout/bad_text.py`` and ``tests/layout/bad_layout.py``
+(``make layout-bad-inputs`` writes all of them).
+
+=============  =====================================  ==================================  ==================================
+Check          Bad input                              Before                              After
+=============  =====================================  ==================================  ==================================
+slvt           9,387 of 22,381 LVT tile cells moved   tile 8.46%, block 7.98%, pass       tile 46.85%, block 44.07%, FAIL
+               to SLVT
+outline        east half of the tile array moved      channels 11.340 to 11.988 um,       channels up to 14.988 um (2 over),
+               3 um east                              pass                                FAIL in both scripts
+banks          one ``horner_2`` flop of the routed    every bank 0.000 um, SLICE PASS     ``horner_2`` 2.000 um OVER,
+               tile moved 2 um                                                            SLICE FAIL
+clock          six BUFx2 in front of the clock pin    skew 34.0 / 28.5 / 26.2 ps, pass    skew 154.4 / 110.7 / 86.3 ps,
+               of lane 5 (late set)                                                       FAIL at SS and TT
+flat timing    the same netlist                       see below                           see below
+ir             one tile cell's VDD lowered by 21 mV   see below                           see below
+=============  =====================================  ==================================  ==================================
+
+Some of the failing lines::
+
+  SLVT FAIL: tile 11456 SLVT of 24450 cells, 46.85%, at most 35%
+  OUTLINE FAIL: flow/roach_tsc/check_floorplan.py: channels between columns 11.988 to 14.988 um, at most 12
+  OUTLINE FAIL: final top 22 channels between tiles 11.340 to 14.988 um, at most 12 (2 over)
+  horner_2               52                     2.000  horner_2_branch\[0\]$_SDFF_PN0_  OVER
+  CLOCK FAIL: SS: skew over 19824 flops of 16 tiles 154.4 ps, at most 100 ps (825.1 to 979.5 ps)
+  CLOCK FAIL: TT: skew over 19824 flops of 16 tiles 110.7 ps, at most 100 ps (696.4 to 807.0 ps)
+
+Flat timing and IR fail on the good stand-ins too, so their bad-input runs
+show only that the figures follow the input. With the doctored clock, the
+worst setup slack at SS went from -479.5 to -486.8 ps, and the slack across
+lane 5's boundary moved by 110 to 130 ps while lane 4 moved by about 2 ps
+(late set, func SS):
+
+==============  ========  =======  =========  ========
+lane 5          in setup  in hold  out setup  out hold
+==============  ========  =======  =========  ========
+before          +25.5     +163.4   +666.2     -57.5
+after           +139.1    +34.2    +537.0     +56.1
+==============  ========  =======  =========  ========
+
+For IR, the stand-in drop files come from ``analyze_power_grid`` with the
+tool's default activity, and no sign-off report exists to compare with, so
+``check-ir`` failed on both. After the doctored file, the worst tile VDD cell
+became the doctored one (``tile VDD: 3.109% (21.76 mV at _36298_ ...)``).
+
+Not checked
+-----------
+
+- No check has run on sign-off output. The routed top, the extracted SPEF of
+  either level, ``report.json`` and the IR results do not exist yet.
+- ``check-flat-timing``, ``check-ir`` and the timing half of ``check-banks``
+  have not been seen to pass, so their bad-input runs do not show a pass
+  turning into a fail.
+- The IR check reads the drop files that ``signoff help layout`` names
+  (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``). Their names and the
+  ``drop/NET`` items of ``report.json`` have not been seen from a real run.

@@ -63,21 +63,19 @@ The late set has 416,206 cells (24,450 per tile, 24,998 in the top).
 Figures on the late set
 -----------------------
 
-==========================================  ================  ===========  ========
-Figure                                      Value             Limit        Verdict
-==========================================  ================  ===========  ========
-setup WNS func SS / FF                      -479.5 / -147.6   0            fail
-hold WNS func SS / FF                       -137.6 / -230.3   0            fail
-setup WNS shift SS / FF                     +7598.4 / +7781.6 0            pass
-hold WNS shift SS / FF                      +9.0 / -83.0      0            fail
-insertion delay at SS (late arrival)        859.1 (921.5) ps  595 ps       fail
-skew over 19,824 tile flops SS / TT / FF    34.0 / 28.5 /     100 ps       pass
-                                            26.2 ps
-dac_clk port registers from mean, SS / FF   191.5 / 200.9 ps  30 ps        fail
-fab_clk port registers from mean, SS / FF   5.4 / 4.6 ps      30 ps        pass
-SLVT top / tile / block                     0.44 / 8.46 /     35%          pass
-                                            7.98%
-==========================================  ================  ===========  ========
+==========================================  =======================  ======  =======
+Figure                                      Value                    Limit   Verdict
+==========================================  =======================  ======  =======
+setup WNS func SS / FF                      -479.5 / -147.6 ps       0       fail
+hold WNS func SS / FF                       -137.6 / -230.3 ps       0       fail
+setup WNS shift SS / FF                     +7598.4 / +7781.6 ps     0       pass
+hold WNS shift SS / FF                      +9.0 / -83.0 ps          0       fail
+insertion delay at SS (late arrival)        859.1 (921.5) ps         595 ps  fail
+skew over 19,824 tile flops SS / TT / FF    34.0 / 28.5 / 26.2 ps    100 ps  pass
+dac_clk port registers from mean, SS / FF   191.5 / 200.9 ps         30 ps   fail
+fab_clk port registers from mean, SS / FF   5.4 / 4.6 ps             30 ps   pass
+SLVT top / tile / block                     0.44 / 8.46 / 7.98%      35%     pass
+==========================================  =======================  ======  =======
 
 The worst setup path at SS runs from the ``test_mode`` port to a clock gate
 in lane 15, and the worst hold path at SS from ``capture.sample_word[7]`` to

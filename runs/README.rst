@@ -69,3 +69,33 @@ are given once global and detailed routing have run.
      - not run
      - 597.5 x 304.6 die, 52.4%
      - ``top_place.rst``, ``roach_tsc/``
+   * - tile-cts-trees
+     - farrow_tile
+     - clock tree, placement parasitics, propagated clocks
+     - -0.9
+     - -2.1
+     - +28.7 (FF +10.0)
+     - not run
+     - not run
+     - 24,178 cells, 60.1%
+     - ``tile_route.rst``
+   * - tile-route
+     - farrow_tile
+     - routed, extracted
+     - 0 (worst +13.5)
+     - 0
+     - +30.5 (FF +8.7)
+     - 0
+     - 0
+     - 51.1 x 101.0 die
+     - ``tile_route.rst``
+   * - tile-eco-signoff
+     - farrow_tile
+     - port buffer ECO, full sign-off, SIGNOFF PASS
+     - 0 (worst +4.0)
+     - 0
+     - +30.7 (FF +8.6)
+     - 0
+     - 0 (LVS clean)
+     - 3,006 um2 cells, 60.7%
+     - ``tile_route.rst``, ``farrow_tile/``

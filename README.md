@@ -8,7 +8,7 @@ register file) moves each lane's delay word. The block is built on ASAP7 at
 1.125 GHz at the SS corner (0.63 V, 100 C). The tile is hardened once and
 placed sixteen times.
 
-![Top after placement](runs/roach_tsc/roach_tsc_place.png)
+![Routed tile, from its GDS](runs/farrow_tile/farrow_tile_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
@@ -16,33 +16,32 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-The design is placed at both levels at full size (16 tiles, 8 SRAMs). Clock
-trees, routing, GDS and sign-off have not been run, so nothing is signed off.
+The tile is routed and signed off: `signoff run signoff/farrow_tile.toml`
+gives SIGNOFF PASS. The top is TOP_STATUS, so the design as a whole is not
+signed off. The open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Samples per cycle | 16 | 16 | top bench `test=workload` |
-| Latency, every lane | at most 17, equal | 12 on every lane | top bench `test=workload` |
+| Latency, every lane | at most 17, equal | 12 on every lane (RTL and placed netlist) | top bench, `make check-latency` |
 | Correlation pass | 1,024 cycles | 1,024 | top bench `test=workload` |
-| Tile cells | about 25,000 | 23,529 at synthesis, 25,199 placed (TAPS = 5) | `make tile-place` |
-| Tile placed setup slack at SS | at least -45 ps | +0.4 ps (ideal clocks) | `make tile-place` |
-| Tile placed hold slack | 0 | -11.1 ps (scan_in, no hold repair yet) | `make tile-place` |
-| Top placed setup slack at SS | at least -45 ps | -4.2 ps (ideal clocks, tile views before their clock tree) | `make top-place` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | `make tile-signoff` |
+| Tile setup and hold | 0 or more | +4.0 ps (SS), +8.6 ps (FF hold) | `make tile-signoff` |
+| Tile DRC, LVS | clean | 0 violations, LVS clean | `make tile-signoff` |
+| Tile IR drop | 0.5% share of 3% | 0.21% | `make tile-signoff` |
+| Top sign-off | SIGNOFF PASS | TOP_VERDICT | `make top-signoff` |
+| Insertion delay at SS | at most 595 ps | TOP_INSERTION | `flow/roach_tsc/cts.tcl`, `make check-clock` |
+| Skew over all tiles' registers | at most 100 ps | TOP_SKEW | `make check-clock` |
 | Tile starting utilization | 58% | 58% at floorplan | `make tile-floorplan` |
 | Top starting utilization | 52% | 52.3% at floorplan, core 588.8 x 295.9 um | `make top-floorplan` |
-| Top cells of its own | about 14,000 | 17,168 at synthesis, 18,622 placed | `make top-place` |
 | Slice displacement | at most 1.5 um per bank | 0.0 um (bank flops placed FIRM) | `make tile-slices` |
-| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 90% and 90% | `signoff run --only mutants` |
-| SLVT share | at most 35% | 0.1% (tile), 0.2% (top) | `make tile-place`, `make top-place` |
-| Insertion delay, skew | 595 ps, 100 ps | not built yet | |
-| IR drop | 3% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.5% | `signoff run --only coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 90% and 95% | `signoff run --only mutants` |
+| SLVT share | at most 35% | TOP_SLVT | `make check-slvt` |
 
-Figures come from the commit that carries this README. Closed items: the
-specification, the bit-exact model, the RTL at full size, both benches and
-their mutants, the flow through placement at both levels. Open items: scan
-stitching at the top, clock trees, routing, GDS, views after routing,
-sign-off, coverage, and the own scripts of the sign-off stage.
+Figures come from the runs recorded in `runs/`. RTL freeze is declared:
+from here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Tools
 
@@ -59,8 +58,8 @@ Python packages.
 make test
 ```
 
-This runs the model tests, `signoff run --only lock,design,bench` at both
-levels with their mutants, the tile flow through placement with its gate
+This runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`
+at both levels, the tile flow through placement with its gate
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the tile's floorplan and scan check, and
 `signoff run --early` on the placed tile and the synthesized top.
@@ -69,10 +68,17 @@ unconnected supplies), the tile's floorplan and scan check, and
 
 | Target | What it builds |
 |---|---|
-| `make tile` | tile synthesis, scan swap, floorplan, power grid, placement, views |
-| `make top-place` | top synthesis, scan swap, floorplan, power grid, placement |
+| `make tile` | tile synthesis, scan, floorplan, power grid, placement, clock tree, routing, port buffer ECO, GDS, LEF and one Liberty per corner |
+| `make top` | top synthesis, scan, floorplan, power grid, placement, clock tree, routing, GDS |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the own scripts below |
+| `make sim-checks` | scan shift through every chain, four-state reset and latency per lane on the final netlists |
+| `make layout-checks` | flat timing, insertion and skew, SLVT share, outline, bank slices and summed IR drop |
 | `make tile-check`, `make top-check` | floorplan and scan targets of the placed levels |
+| `make top-bumps` | the bump feed points in `signoff/roach_tsc.bumps.toml` (committed) |
 | `make -C tests/cdc prove` | formal check of the register crossing (about 30 minutes) |
 
 Build products go to `build/`, which is never committed. Runs and their
-records are in `runs/`.
+records are in `runs/`. The sign-off command is `signoff`; pass
+`SIGNOFF_RECORD=--record` to `make tile-signoff` or `make top-signoff`
+after a change that moves the recorded figures, and commit
+`runs/signoff.csv`.

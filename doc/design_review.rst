@@ -95,13 +95,15 @@ First review
        feed point per bump.
      - Split of 0.5% for the tile and 2.5% for the top, feed points as pad
        footprints on M9, and a bump column over the SRAMs.
-     - sign-off ir at both levels and the summed drop (not run yet)
+     - sign-off ir at both levels (tile 0.21% of its 0.5%) and the summed
+       drop, ``make check-ir``
    * - R11
      - medium
      - The insertion budget had no margin and assumed 180 ps inside the tile.
      - Budget of 25 ps driver, 330 ps to the tile pin and 240 ps in the
        tile, with the H-tree root where columns 0 and 7 are equal.
-     - own insertion and skew script on the flat layout (not run yet)
+     - ``make check-clock`` on the flat layout, and the top clock tree run
+       record (tile pins at 399 ps, tiles' registers at 552 ps at SS)
    * - R12
      - medium
      - The cell ceilings were read as limits although the size check allows
@@ -122,7 +124,8 @@ First review
        buffers and the other mostly wire.
      - Port registers of both levels within 30 ps of their mean at SS and
        FF, with short branches padded by the trunk's mix.
-     - own skew script at both corners (not run yet)
+     - ``make check-clock`` at SS and FF (the clock tree step gave the
+       top's registers 16.5 ps before the tiles' at FF)
 
 Second review
 -------------

@@ -65,8 +65,21 @@ register 80 ps after the input ports' reference register. Each SRAM now has
 its own net and is matched 70 ps ahead of its registers (its inputs need
 50 ps of hold), and the band taps branch off the H-tree one level higher.
 
-========================================  ==========  ===============
-Version                                   Hold buffers  Setup WNS (SS)
-========================================  ==========  ===============
-taps delayed whole                        5,570       -191.4 ps
-gate copies, padded groups                5,847       -10.3 ps
+The last two runs also moved the band taps and padded in two steps, first
+with BUFx16f at the taps and BUFx4 at gates and SRAMs, then with BUFx2. The
+band buffers now hang on the root beside each level-2 buffer, in mirror
+pairs, because hanging them on the level-1 nets spread the tile clock pins
+over 46 ps (367.6 to 413.7 ps).
+
+================================  ============  ==============  ===============
+Version                           Hold buffers  Setup WNS (SS)  Tile clock pins
+================================  ============  ==============  ===============
+taps delayed whole                5,570         -191.4          387.3 to 388.7
+gate copies, padded groups        5,847         -10.3           387.3 to 388.7
+SRAM nets, band taps on level 1   5,870         -2.1            374.4 to 375.5
+band taps on the root, fine pads  4,699         -55.7           398.8 to 400.1
+================================  ============  ==============  ===============
+
+The setup misses of the last rows are on ``cfg_write[15]`` to its tile,
+which the next placement fixed with a copy of each control register per
+tile (Top placement, clock tree and routing).

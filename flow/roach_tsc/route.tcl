@@ -21,9 +21,10 @@ stage_done global_route $start
 
 # Repair what the global routes show
 estimate_parasitics -global_routing
+# Only slew and load are repaired here. Setup repair on global routes ran
+# for over ten minutes without progress at the top, so timing is repaired
+# by ECO on the routed database instead.
 repair_design
-repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $cts_hold_margin -allow_setup_violations
 detailed_placement -max_displacement {40 110}
 check_placement -verbose
 global_connect

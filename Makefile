@@ -141,7 +141,7 @@ TOP_TILE_VIEWS := $(TILE_VIEWS)/farrow_tile.lef $(TILE_VIEWS)/farrow_tile_SS.lib
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_PIN := $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
-TOP_ENV := env TOP_THREADS=$(TOP_THREADS) TOP_RTL="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) $(TOP_PIN)
+TOP_ENV := env TOP_THREADS=$(TOP_THREADS) TOP_RTL="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) TOP_BUILD_DIR=$(TOP_BUILD) $(TOP_PIN)
 
 .PHONY: top-bumps top top-synth top-floorplan top-place top-cts top-route top-final top-gds top-check top-runtime top-clean
 
@@ -265,8 +265,21 @@ tile-gate: $(TILE_BUILD)/5_place.odb
 early-tile: $(TILE_BUILD)/5_place.odb
 	$(SIGNOFF) run signoff/farrow_tile.toml --early $< --out build/signoff/early_farrow_tile
 
-early-top: $(TOP_BUILD)/1_synth.v
-	$(SIGNOFF) run signoff/roach_tsc.toml --early $< --out build/signoff/early_roach_tsc
+# The early check of the top needs only the tile's ports, so it reads views
+# written from the placed tile into a folder of their own, and synthesizes
+# the top apart from the real build.
+EARLY_TILE_VIEWS := $(TILE_BUILD)/early
+EARLY_TOP_BUILD := build/roach_tsc_early
+
+$(EARLY_TILE_VIEWS)/farrow_tile.lef $(EARLY_TILE_VIEWS)/farrow_tile_SS.lib $(EARLY_TILE_VIEWS)/farrow_tile_FF.lib &: $(TILE_BUILD)/5_place.odb $(TILE_FLOW)/abstract.tcl
+	@for corner in SS FF; do \
+	  $(RUN) tile-early-abstract-$$corner $(TILE_LOGS)/early_abstract_$$corner.log $(TILE_ENV) TILE_CORNER=$$corner \
+	    TILE_ABSTRACT_STAGE=5_place TILE_ABSTRACT_DIR=$(EARLY_TILE_VIEWS) $(OPENROAD) -exit $(TILE_FLOW)/abstract.tcl || exit 1; \
+	done
+
+early-top: $(EARLY_TILE_VIEWS)/farrow_tile.lef
+	$(MAKE) --no-print-directory top-synth TILE_VIEWS=$(EARLY_TILE_VIEWS) TOP_BUILD=$(EARLY_TOP_BUILD)
+	$(SIGNOFF) run signoff/roach_tsc.toml --early $(EARLY_TOP_BUILD)/1_synth.v --out build/signoff/early_roach_tsc
 
 test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile early-top
 	@echo "CI steps passed"

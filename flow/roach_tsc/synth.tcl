@@ -4,7 +4,12 @@ yosys -import
 source flow/common/platform.tcl
 
 set design roach_tsc
-set build build/roach_tsc
+# Build folder, which the early check of continuous integration moves
+if {[info exists ::env(TOP_BUILD_DIR)]} {
+  set build $::env(TOP_BUILD_DIR)
+} else {
+  set build build/roach_tsc
+}
 set rtl_files $::env(TOP_RTL)
 set tile_views $::env(TILE_VIEWS)
 set period_ps 889

@@ -221,3 +221,24 @@ What these checks do not cover
 * The latency check relies on the nominal reset coefficients giving an exact
   delay of c samples. A wrong reset set would show as unexpected samples and
   fail the check, not measure a latency.
+
+Top after its clock tree
+------------------------
+
+The three top checks were run again on the top's netlist after its clock
+tree (written from ``build/roach_tsc/6_cts.odb`` with the chains 16 to 19
+stitched), with the routed tile's final netlist::
+
+  make check-scan-top check-xprop check-latency SIM_TOP_NETLIST=build/scratch_sim/roach_tsc_6_cts.v
+
+==============  ==========================================================  ======
+Check           Result                                                      Time
+==============  ==========================================================  ======
+scan shift      PASS, 20 chains, 1,303 bits each, 0 errors (chains 16 to    314 s
+                18: 1,157, 1,157 and 1,158 flops; chain 19: 94)
+four-state      PASS, ahb_hreadyout and ahb_hresp known at 106 fabric       
+                edges, no unknown output bit after reset
+latency         PASS, 12 cycles on every lane                               97 s
+==============  ==========================================================  ======
+
+The final routed top netlist has not been simulated yet.

@@ -196,3 +196,13 @@ every run. From the coverage runs above this is estimated at 4 to 6 minutes
 more, so CI now takes about 28 to 30 minutes. A whole CI run with coverage
 has not been timed. The handshake proof (``make -C tests/cdc prove``, about
 30 minutes) is not part of it.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The clock tree,
+routing and sign-off runs of both levels called for no RTL change: every
+fix so far was in the flow (broadcast trees, per-tile copies of the
+control registers, the clock tree script, port buffers) or in the
+constraints. After freeze an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason.

@@ -99,3 +99,33 @@ are given once global and detailed routing have run.
      - 0 (LVS clean)
      - 3,006 um2 cells, 60.7%
      - ``tile_route.rst``, ``farrow_tile/``
+   * - top-place-drivers
+     - roach_tsc
+     - placement, per-tile control copies, chains 16 to 19 stitched, routed tile views
+     - -95.9
+     - -398.6
+     - +24.3 (FF -14.2)
+     - not run
+     - not run
+     - 19,424 cells, 52.9% with macros
+     - ``top_route.rst``, ``roach_tsc/``
+   * - top-cts
+     - roach_tsc
+     - scripted trunk, H-tree and taps, propagated clocks, placement parasitics
+     - -24.6
+     - -45.5
+     - +10.5 (FF -70.6)
+     - not run
+     - not run
+     - 25,919 cells, 4,767 hold buffers
+     - ``top_clock.rst``, ``top_route.rst``
+   * - top-global-route
+     - roach_tsc
+     - global routes, slew and load repair only; detailed routing not finished
+     - -1,020
+     - not recorded
+     - -60.3
+     - 0
+     - 16,074 after the first pass
+     - 475 mm of wire
+     - ``top_route.rst``

@@ -49,3 +49,36 @@ read -1,020 ps, on two faults that placement had left:
 
 Setup repair on the global routes ran for more than ten minutes without
 finishing an iteration, so the flow repairs only slew and load there.
+
+Times in a fresh report session after the tree (``runs/roach_tsc/cts_summary.txt``,
+clock wires estimated on M5, placement parasitics)::
+
+  corner   setup WNS    setup TNS   hold WNS     hold TNS
+  SS           -24.6        -45.5       10.5          0.0
+  FF           231.5          0.0      -70.6     -12396.5
+
+The tree session itself, with clock wires estimated on M6, ended setup
+repair at -86.1 ps and left FF hold to be read again; the two estimates
+differ by as much as their misses, so the top's slack is not known until it
+is extracted.
+
+Detailed routing
+----------------
+
+Detailed routing ran on 10 threads. Its first pass ended with 16,074
+violations, after about an hour, and the pass ended while later passes
+were still running, so the top has no routed database yet. The placement
+picture (``runs/roach_tsc/roach_tsc_place.png``) shows why the router is
+slow there: the top's own logic is packed between the two SRAM columns of
+the west band, where the hold buffers land too.
+
+Next fixes
+----------
+
+* Remove the placement buffers before building the top's fanout trees,
+  as the tile does, so that ``scan_en`` gets a tree of a few levels.
+* Move the per-tile copies' data path into a pipelined or broadcast tree
+  with room on both sides, or place the copies nearer the sequencer.
+* Spread the west band's logic (a lower placement density there) before
+  detailed routing, and judge it at global routing with the congestion
+  map.

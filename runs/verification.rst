@@ -193,8 +193,10 @@ The top's mutants take about 15.5 minutes of it on 8 cores, so the run is
 above the 20 minutes aimed at. Coverage has since joined the bench step at
 both levels, which adds its own instrumented build and one more pass over
 every run. From the coverage runs above this is estimated at 4 to 6 minutes
-more, so CI now takes about 28 to 30 minutes. A whole CI run with coverage
-has not been timed. The handshake proof (``make -C tests/cdc prove``, about
+more, so CI was estimated at 28 to 30 minutes. A clean clone with coverage in
+the bench step and the early top check on its own tile views then ran
+``bash .ci/run`` in 27 minutes, with every step passing, on a machine also
+routing the top on 10 threads. The handshake proof (``make -C tests/cdc prove``, about
 30 minutes) is not part of it.
 
 RTL freeze

@@ -72,7 +72,7 @@ proc copy_tile_drivers {pin_names} {
         if {$inverter ne "NULL"} {
           set copy_inverter [odb::dbInst_create $block [$inverter getMaster] "tile_driver_inverter_$label"]
           [$copy_inverter findITerm A] connect $copy_output
-          set copy_output [odb::dbNet_create $block "tile_driver_$label"]
+          set copy_output [odb::dbNet_create $block "tile_driver_${label}_out"]
           [$copy_inverter findITerm Y] connect $copy_output
         }
         $iterm disconnect

@@ -82,3 +82,31 @@ Next fixes
 * Spread the west band's logic (a lower placement density there) before
   detailed routing, and judge it at global routing with the congestion
   map.
+
+Partial sign-off after the tree
+-------------------------------
+
+With detailed routing unfinished, ``signoff run`` was run on the top's
+database after its clock tree (``-D stage=6_cts``, out folder
+``build/signoff/partial_top``) for the checks that need no routes:
+
+=========  =============================================================
+Check      Result
+=========  =============================================================
+lock       PASS
+size       PASS (2 of 2)
+placement  PASS (4 of 4)
+macros     PASS (11 of 11)
+grid       PASS (7 of 7), both supplies in one piece from the bumps
+levels     PASS, the tile's own run passed on the same GDS and RTL
+structure  could not run: the written netlist declared a wire and a cell
+           named ``tile_driver_cfg_address_0__31``
+crossings  could not run, same cause
+=========  =============================================================
+
+The clash came from the per-tile copies, whose inverter nets took their
+register's name; the placement script now names them apart. On a scratch
+copy of the database with those 255 nets renamed (``-D
+stage=6_cts_renamed``), structure passed 7 of 7 and crossings 9 of 9. The
+timing checks (sdc, constrained, exceptions) stop without routed nets to
+extract, so they wait for the routed top.

@@ -176,3 +176,25 @@ Not checked
 - The IR check reads the drop files that ``signoff help layout`` names
   (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``). Their names and the
   ``drop/NET`` items of ``report.json`` have not been seen from a real run.
+
+Runs on the signed-off tile and the top after its tree
+------------------------------------------------------
+
+With the tile's full sign-off in ``build/signoff/farrow_tile`` and a partial
+sign-off of the top's clock tree database in ``build/signoff/partial_top``,
+three checks ran on real inputs::
+
+  make check-outline check-banks check-slvt LAYOUT_TOP=build/signoff/partial_top LAYOUT_TOP_DB=build/roach_tsc/6_cts.odb
+
+============  ==================================================================
+Check         Result
+============  ==================================================================
+check-outline PASS, utilization, outlines and channels met
+check-banks   PASS, 0.000 um in every bank on the routed tile, which the
+              sign-off timed at +4.0 ps setup and +8.6 ps hold
+check-slvt    PASS, top 493 of 25,919 cells (1.90%), tile 2,069 of 24,484
+              (8.45%), whole block 33,597 of 417,663 (8.04%)
+============  ==================================================================
+
+check-flat-timing, check-clock and check-ir need the top's extracted
+parasitics and IR results, which wait for its routed database.

@@ -25,7 +25,7 @@ in `signoff/pending` and in the run records.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Samples per cycle | 16 | 16 | top bench `test=workload` |
-| Latency, every lane | at most 17, equal | 12 on every lane (RTL and placed netlists) | top bench, `make check-latency` |
+| Latency, every lane | at most 17, equal | 12 on every lane (RTL, and the top after its clock tree) | top bench, `make check-latency` |
 | Correlation pass | 1,024 cycles | 1,024 | top bench `test=workload` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | `make tile-signoff` |
 | Tile setup and hold | 0 or more | +4.0 ps (SS), +8.6 ps (FF hold) | `make tile-signoff` |
@@ -34,12 +34,13 @@ in `signoff/pending` and in the run records.
 | Top sign-off | SIGNOFF PASS | not run yet (detailed routing in progress) | `make top-signoff` |
 | Insertion delay at SS | at most 595 ps | 552 ps to the tiles' registers, placement parasitics (399 ps to the tile pins, 153 ps inside) | `flow/roach_tsc/cts.tcl` |
 | Skew over all tiles' registers | at most 100 ps | tile pins within 1.3 ps, tile registers within 31 ps, placement parasitics; flat check not run on the routed top | `flow/roach_tsc/cts.tcl`, `make tile-signoff` |
+| Scan shift | every chain | 20 chains, 0 errors, top after its clock tree | `make check-scan-top` |
 | Tile starting utilization | 58% | 58% at floorplan | `make tile-floorplan` |
 | Top starting utilization | 52% | 52.3% at floorplan, core 588.8 x 295.9 um | `make top-floorplan` |
 | Slice displacement | at most 1.5 um per bank | 0.0 um (bank flops placed FIRM) | `make tile-slices` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.5% | `signoff run --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 90% and 95% | `signoff run --only mutants` |
-| SLVT share | at most 35% | tile 8.4% routed, top 1.9% after its clock tree | `make tile`, `make top-cts` |
+| SLVT share | at most 35% | tile 8.45% routed, top 1.90% after its clock tree, whole block 8.04% of 417,663 cells | `make check-slvt` |
 
 Figures come from the runs recorded in `runs/`. RTL freeze is declared:
 from here on an RTL change needs a reason from a report, a review or a

@@ -13,7 +13,7 @@ apply_dont_use
 
 # Route globally
 # Signals use M2 to M7 and cross the tiles on M6 and M7, whose lower layers
-# the tile abstract blocks whole. The clock keeps to M4 and above.
+# the tile abstract blocks whole. Clocks use M5 to M7.
 set_routing_layers -signal ${top_min_routing_layer}-${top_max_routing_layer} -clock $clock_routing_layers
 set_global_routing_layer_adjustment ${top_min_routing_layer}-${top_max_routing_layer} $route_layer_adjustment
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_route_congestion.rpt -verbose

@@ -110,3 +110,34 @@ copy of the database with those 255 nets renamed (``-D
 stage=6_cts_renamed``), structure passed 7 of 7 and crossings 9 of 9. The
 timing checks (sdc, constrained, exceptions) stop without routed nets to
 extract, so they wait for the routed top.
+
+Second placement: placement buffers removed
+-------------------------------------------
+
+The top's placement script now removes the buffers of timing-driven
+placement before the chains are stitched and the fanout trees built, as the
+tile's does, and names the copies' inverter nets apart. ``make top-cts`` was
+run again from synthesis, and the new tree database was routed globally in
+a scratch session to judge it (detailed routing was not started).
+
+==============================  ===============  ===============
+Figure                          First placement  Second placement
+==============================  ===============  ===============
+placed setup WNS, ideal clocks  -95.9            +2.8
+cells after placement           19,424           19,072
+hold buffers after the tree     4,767            4,660
+setup WNS after the tree        -24.6            -12.8
+hold WNS at FF after the tree   -70.6            -72.0
+worst slack on global routes    -1,020           -349.6
+scan_en to the tiles            -1,282           met
+==============================  ===============  ===============
+
+The worst paths on the global routes are now the output register's inputs
+(``dac_data[76]$_SDFF_PN0_/D``, -349.6 ps), the reset copies' inputs
+(``tile_driver_rst_n_15/D``, -339.2 ps), a copy of the configuration clock
+gate's enable (-294.3 ps) and the capture unit's difference register
+(-289.3 ps). The tree itself is unchanged: tile clock pins at 398.2 to
+399.5 ps, tiles' registers at 551.6 ps and the top's at 555.5 ps at SS.
+Estimates on global routes read 0.3 to 0.7 ns worse than placement
+estimates on these long nets, so the next pass routes this database in
+detail and reads the extracted slack before it repairs.

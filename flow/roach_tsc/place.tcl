@@ -46,6 +46,11 @@ set channel_reach {40 110}
 place_tile_drivers
 detailed_placement -max_displacement $channel_reach
 
+# Remove the buffers of timing-driven placement
+# They sit on scan_en, the compute reset and the copies' inputs in chains,
+# and the fanout trees built later on the pieces would chain too.
+remove_buffers
+
 # Stitch the top's own scan chains by location
 stitch_top_chains
 

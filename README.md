@@ -17,9 +17,10 @@ The specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 The tile is routed and signed off: `signoff run signoff/farrow_tile.toml`
-gives SIGNOFF PASS. The top is placed, has its clock tree and is globally
-routed without overflow, but its detailed routing and sign-off have not
-finished, so the design as a whole is not signed off. The open items stand
+gives SIGNOFF PASS. The top is placed and has its clock tree, and its first
+placement was routed globally without overflow, but its detailed routing
+and sign-off have not finished, so the design as a whole is not signed
+off. The open items stand
 in `signoff/pending` and in the run records.
 
 | Target | Specification | Measured | Source |

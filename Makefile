@@ -170,7 +170,7 @@ $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/pdn.hash FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/tile_drivers.tcl flow/common/fanout_trees.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash $(TILE_VIEWS)/farrow_tile_SS.clock $(TILE_VIEWS)/farrow_tile_FF.clock FORCE
-	@$(STAMP) $@ $< $(TILE_VIEWS)/farrow_tile_SS.clock $(TILE_VIEWS)/farrow_tile_FF.clock $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl flow/common/fanout_trees.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_COMMON)
+	@$(STAMP) $@ $< $(TILE_VIEWS)/farrow_tile_SS.clock $(TILE_VIEWS)/farrow_tile_FF.clock $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_shift_hold.tcl constraints/roach_tsc.shift.sdc $(TOP_FLOW)/clock_tree.tcl flow/common/fanout_trees.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_COMMON)
 $(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.hash FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.hash FORCE
@@ -208,6 +208,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_STAMPS)/place.hash | $(TOP_BUILD)/4_pdn.odb
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_STAMPS)/cts.hash | $(TOP_BUILD)/5_place.odb
 	@$(RUN) top-cts $(TOP_LOGS)/6_cts.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/cts.tcl
+	@$(RUN) top-cts-shift-hold $(TOP_LOGS)/6_cts_shift_hold.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/cts_shift_hold.tcl
 	@$(RUN) top-cts-report $(TOP_LOGS)/6_cts_report.log $(TOP_ENV) env TOP_STAGE=6_cts $(OPENROAD) -exit $(TOP_FLOW)/report.tcl
 
 $(TOP_BUILD)/6_grt.odb: $(TOP_STAMPS)/grt.hash | $(TOP_BUILD)/6_cts.odb
@@ -311,10 +312,19 @@ test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile
 
 # Sign-off of both levels
 # Every part runs even when an earlier one fails, so that one run lists all
-# misses. The recipe fails at the end if any part failed.
+# misses. The recipe fails at the end if any part failed. Parts that do not
+# depend on each other run side by side, each into its own log under
+# build/signoff/parts: the tile's sign-off beside the top's build, and the
+# netlist simulations beside the top's sign-off. Thread counts are pinned so
+# that the run repeats: the top builds on 8 threads and routes on 12, and
+# each sign-off run takes the cores that the part beside it leaves.
 
 SIGNOFF_LOG := build/signoff/make_signoff.log
-SIGNOFF_PARTS := tile tile-signoff top top-signoff sim-checks layout-checks
+SIGNOFF_PARTS_LOG := build/signoff/parts
+SIGNOFF_TOP_THREADS ?= 8
+SIGNOFF_ROUTE_THREADS ?= 12
+SIGNOFF_SIDE_CORES ?= 7
+SIGNOFF_SIM_THREADS ?= 4
 
 .PHONY: signoff tile-signoff top-signoff
 
@@ -325,12 +335,26 @@ top-signoff: $(TOP_BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/roach_tsc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/roach_tsc
 
 signoff:
-	@mkdir -p build/signoff
-	@start=$$(date +%s); failed=""; \
-	for part in $(SIGNOFF_PARTS); do \
-	  echo "== make signoff: $$part"; \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
+	@mkdir -p $(SIGNOFF_PARTS_LOG)
+	@start=$$(date +%s); failed=$(SIGNOFF_PARTS_LOG)/failed; : > $$failed; \
+	part() { \
+	  name=$$1; shift; log=$(SIGNOFF_PARTS_LOG)/$$name.log; \
+	  echo "== make signoff: $$name started at $$(date -u +%H:%M:%S), log $$log"; \
+	  if $(MAKE) --no-print-directory "$$@" > $$log 2>&1; then \
+	    echo "== make signoff: $$name passed at $$(date -u +%H:%M:%S)"; \
+	  else \
+	    echo "== make signoff: $$name FAILED at $$(date -u +%H:%M:%S)"; tail -n 5 $$log; echo $$name >> $$failed; \
+	  fi; \
+	}; \
+	part tile tile; \
+	part tile-signoff tile-signoff SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) & side=$$!; \
+	part top top TOP_THREADS=$(SIGNOFF_TOP_THREADS) TOP_ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS); \
+	wait $$side; \
+	part sim-checks sim-checks SIM_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
+	part top-signoff top-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - $(SIGNOFF_SIM_THREADS) )); \
+	wait $$side; \
+	part layout-checks layout-checks; \
 	seconds=$$(( $$(date +%s) - start )); \
-	echo "make signoff: $$seconds s, failed:$${failed:- none}" | tee -a $(SIGNOFF_LOG); \
-	test -z "$$failed"
+	failed_parts=$$(tr '\n' ' ' < $$failed); \
+	echo "make signoff: $$seconds s, failed: $${failed_parts:-none}" | tee -a $(SIGNOFF_LOG); \
+	test -z "$$failed_parts"

@@ -417,5 +417,7 @@ check_placement -verbose
 global_connect
 stage_done repair_timing $start
 
-write_db $build/6_cts.odb
+# The shift-mode hold repair reads this database in a session of its own
+# (cts_shift_hold.tcl) and writes 6_cts.odb.
+write_db $build/6_cts_func.odb
 stage_done cts $start

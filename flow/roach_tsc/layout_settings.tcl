@@ -27,6 +27,10 @@ set gate_split_size 24
 # spare, so its clock pin is matched 70 ps before the registers.
 set sram_clock_lead 70.0
 set cts_hold_margin 10
+# Shift-mode hold repair: scan paths have 2,000 ps of setup budget, so they
+# take a wider margin than the functional paths. In run top-route-4 hold on
+# the routed top lost up to 12 ps against the placement estimates.
+set shift_hold_margin 15
 # Margins of the repair on global routes, in percent of the limits
 set grt_slew_margin 25
 set grt_cap_margin 10

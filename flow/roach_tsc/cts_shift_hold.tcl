@@ -1,0 +1,40 @@
+# Roach-TSC top: hold repair in scan shift
+# The clock tree stage repairs hold with the functional constraints only. In
+# run top-route-4 this left the scan input ports unrepaired: sign-off's
+# shift mode failed hold by 23.7 ps at SS from scan_in[17] to the first flop
+# of chain 17, whose clock comes later than the port registers' mean. This
+# session reads the shift constraints alone, with scan_en and test_mode held
+# at 1, and repairs hold on the shift paths with a margin of its own.
+
+source flow/roach_tsc/setup.tcl
+source flow/roach_tsc/layout_settings.tcl
+set start [clock seconds]
+
+read_db $build/6_cts_func.odb
+apply_placement_padding
+set ::clock_tree_built 1
+read_sdc constraints/roach_tsc.shift.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal ${top_min_routing_layer}-${top_max_routing_layer} -clock $clock_routing_layers
+apply_dont_use
+estimate_parasitics -placement
+
+proc shift_hold_line {label} {
+  foreach corner {SS FF} {
+    puts [format "TIMING shift %s %s: worst hold %.1f ps" $label $corner \
+      [worst_slack -corner $corner -min]]
+  }
+}
+shift_hold_line before
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $shift_hold_margin -allow_setup_violations
+puts "CELLS shift hold repair added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"
+shift_hold_line after
+detailed_placement -max_displacement {40 110}
+check_placement -verbose
+global_connect
+stage_done shift_hold $start
+
+write_db $build/6_cts.odb

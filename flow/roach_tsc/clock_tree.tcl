@@ -48,6 +48,29 @@ proc clock_route {prefix net points spacing} {
   return $net
 }
 
+# Split a list of {object x y} items into groups of at most max items and
+# at most span across
+# Each split cuts the group's longer side at its median, as
+# split_by_location does, until every group is small and compact enough.
+proc split_by_span {items max span} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $max && max($width, $height) <= $span} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $max $span] \
+    [split_by_span [lrange $sorted $half end] $max $span]]
+}
+
 # Return the centre of an instance pin in microns
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]

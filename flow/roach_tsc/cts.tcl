@@ -34,7 +34,11 @@ if {[llength $tile_clock_pins] != 16} {
 # Split each clock gate whose registers spread wide into copies by location
 # A gate whose tree spans a band, such as the output register's, clocks its
 # far registers late. Each copy shares the gate's enable and drives one
-# compact group of its registers, and joins the tap nearest to it.
+# compact group of at most gate_split_size registers and gate_split_diameter
+# um across, and joins the tap nearest to it. Without the diameter bound,
+# the capture unit's sample gate kept seven registers 169 um apart on one
+# branch, whose clock slew reached 147 ps at SS on the tree's estimates and
+# 140.6 ps at TT in sign-off of the first make signoff run.
 set gate_copies 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne $dac_clock_net} {
@@ -48,10 +52,13 @@ foreach inst [$block getInsts] {
       lappend sinks [list $iterm [to_dbu $x] [to_dbu $y]]
     }
   }
-  if {[llength $sinks] <= $gate_split_size} {
+  if {[llength $sinks] == 0} {
     continue
   }
-  set groups [split_by_location $sinks $gate_split_size]
+  set groups [split_by_span $sinks $gate_split_size [to_dbu $gate_split_diameter]]
+  if {[llength $groups] == 1} {
+    continue
+  }
   foreach group [lrange $groups 1 end] {
     set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_[incr gate_copies]"]
     foreach pin {CLK ENA SE} {
@@ -241,9 +248,18 @@ foreach buffer $clock_tree_buffers {
 stage_done h_tree $start
 
 # Build the local trees below the taps, the clock gates and fab_clk
+# The north taps drive their clock gates directly, with no tree between:
+# their branch from the root is the longest, and with two tree levels above
+# the gates their gated registers (the capture unit's sample registers among
+# them) were clocked up to 52 ps after the tiles' registers at SS, beyond
+# what padding the other groups could match. A north tap drives at most
+# fourteen gates.
 set tree_nets {}
 dict for {name kinds} $tap_nets {
   dict for {kind net} $kinds {
+    if {$kind eq "gates" && [string match north_* $name]} {
+      continue
+    }
     lappend tree_nets [$net getName]
   }
 }

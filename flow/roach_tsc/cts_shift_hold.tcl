@@ -3,8 +3,8 @@
 # run top-route-4 this left the scan input ports unrepaired: sign-off's
 # shift mode failed hold by 23.7 ps at SS from scan_in[17] to the first flop
 # of chain 17, whose clock comes later than the port registers' mean. This
-# session reads the shift constraints alone, with scan_en and test_mode held
-# at 1, and repairs hold on the shift paths with a margin of its own.
+# session reads the shift constraints alone, with scan_en held at 1, and
+# repairs hold on the shift paths with a margin of its own.
 
 source flow/roach_tsc/setup.tcl
 source flow/roach_tsc/layout_settings.tcl
@@ -14,6 +14,13 @@ read_db $build/6_cts_func.odb
 apply_placement_padding
 set ::clock_tree_built 1
 read_sdc constraints/roach_tsc.shift.sdc
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, so with test_mode held every gated register would be untimed
+# here, and the first flop of chain 17, behind memory[3]'s data gate, was
+# left unrepaired in the first make signoff run. Test mode is left free in
+# this session: the gates then pass the clock, and scan_en alone selects
+# the shift paths.
+unset_case_analysis [get_ports test_mode]
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layers {M4 M5 M6 M7}
 set_wire_rc -clock -layer $clock_estimate_layer

@@ -21,6 +21,7 @@ set coarse_pad_rounds 4
 set fine_pad_cell BUFx2_ASAP7_75t_L
 set fine_pad_step 14.0
 set gate_split_size 24
+set gate_split_diameter 60.0
 
 # Clock each SRAM ahead of its registers
 # The SRAM's inputs need 50 ps of hold, and its read path has time to

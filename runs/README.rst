@@ -199,3 +199,23 @@ are given once global and detailed routing have run.
      - 0 routing violations; sign-off drc without power-grid markers, 21,156 routing markers where the ECO had dropped the patches
      - 436 mm of wire, 28,126 cells
      - ``top_route.rst``, ``roach_tsc/``, ``layout_checks.rst``, ``netlist_sims.rst``
+   * - make-signoff-1 (tile)
+     - farrow_tile
+     - one make signoff from an empty build folder (commit d0f9024): full flow, full sign-off, SIGNOFF PASS
+     - 0 (worst +4.0)
+     - 0
+     - +30.7 (FF +8.6)
+     - 0
+     - 0 (LVS clean)
+     - 51.1 x 101.0 die, 60.7%
+     - ``top_route.rst``, ``farrow_tile/``
+   * - make-signoff-1 (top)
+     - roach_tsc
+     - the same make signoff: shift hold session after the tree, detailed route (2,758 s on 12 threads), threshold-voltage ECO (193 swaps), GDS, full sign-off (SIGNOFF OPEN), layout checks; 7,540 s in all
+     - +9.9 (extracted)
+     - 0
+     - +13.0 (FF -1.7, shift SS -25.6)
+     - 0
+     - 0 routing violations; sign-off drc, lvs and routing pass
+     - 437 mm of wire, 28,230 cells
+     - ``top_route.rst``

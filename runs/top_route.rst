@@ -496,3 +496,112 @@ Next fixes after the fourth pass
   (port skew, clock slew).
 * The west edge's VDD drop: a strap or feed point nearer the core's west
   edge below the first SRAM.
+
+First make signoff run (make-signoff-1)
+---------------------------------------
+
+``make signoff`` ran once from an empty ``build/`` on commit d0f9024, on
+15 cores, and took 7,540 s (2 h 6 min) from the tile's synthesis to the
+last layout check. Its parts, each with its own log under
+``build/signoff/parts``:
+
+===============  =========================  ========  ==========================
+Part             Cores                      Time      Result
+===============  =========================  ========  ==========================
+tile             8 threads                  1,588 s   routed, GDS, LEF, three
+                                                      Liberty views
+tile-signoff     7, beside the top          271 s     SIGNOFF PASS
+top              8 threads, routing on 12   3,764 s   routed, GDS
+sim-checks       4, beside top-signoff      421 s     pass
+top-signoff      11                         1,883 s   SIGNOFF OPEN
+layout-checks    up to 4 sessions           305 s     flat timing, clock and
+                                                      IR checks fail
+===============  =========================  ========  ==========================
+
+The tile's stages took 31 s (synthesis), 102 s (placement), 108 s (tree),
+751 s (detailed routing) and 512 s (port buffer ECO); its sign-off
+figures are those of run tile-eco-signoff (setup +4.0 ps at SS, hold
++8.6 ps at FF, IR 0.21%). The top's took 317 s (placement), 150 s (tree),
+16 s (shift hold session), 233 s (global route), 2,758 s (detailed route,
+six passes: 7,252, 991, 574, 20, 3 and 0 violations, peak 23.9 GB), 40 s
+(threshold-voltage ECO with its extraction) and 71 s (final stage and GDS).
+
+* Tree: 123 gate copies, six padding rounds against the tiles' 551.6 ps at
+  SS; 245 groups ended at 523.8 to 603.6 ps, 50 of them over 560 ps, all
+  fed by the north taps. The shift hold session found -0.7 ps at FF and
+  added 104 buffers (+36.0 ps SS, +15.0 ps FF after).
+* Global routes: setup -45.7 ps at SS (TNS -1,716.8 ps), hold -0.3 ps at
+  FF, no overflow.
+* Routed and extracted: setup -33.2 ps at SS; one pass of the
+  threshold-voltage ECO swapped 193 cells and reached +9.9 ps. The flow's
+  final report reads FF hold -12.0 ps, from ``sample_data[17]`` to
+  ``capture.sample_word[17]``, whose clock arrives 109 ps after the
+  reference register's at FF.
+
+Sign-off of the top (``build/signoff/roach_tsc``, not recorded in
+``runs/signoff.csv``): SIGNOFF OPEN, 27 checks passed, open on ir, slack and
+clocks; drc (0 violations, 133,240 stock markers not judged), lvs and
+routing pass.
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+slack                  setup func +9.9 ps (SS), +197.6 ps (TT), +249.8 ps
+                       (FF), shift over +7.1 ns; hold func +13.0 ps (SS),
+                       +8.5 ps (TT), -1.7 ps (FF, 3 endpoints, at
+                       ``capture.first_j[13]``/SI), shift -25.6 ps (SS),
+                       -10.8 ps (TT), -5.4 ps (FF), from ``scan_in[17]``
+                       to ``memory[3].store.pin_data[21]``/SI
+clocks                 port registers 54.0 ps from their mean at FF (60 of
+                       449 over 44.45 ps), at ``capture.sample_word``;
+                       clock slew 140.6 ps at TT on 14 pins, at
+                       ``capture.sample_slot[0]``
+ir                     VDD 2.504% (17.5 mV) at ``clock_pad_468`` (4.725,
+                       38.61 um), against 2.5%; VSS 1.80%
+=====================  ====================================================
+
+The layout checks passed the SLVT share (top 2.10%, tile 8.45%, both
+levels 8.02% of 419,974 cells), the outlines, the bank slices and the
+tiles' insertion (555.1 ps at SS, late 595.7 ps) and skew (43.9, 32.2 and
+27.2 ps at SS, TT and FF). They failed the port registers of both levels
+(43.7 ps at SS and 53.5 ps at FF from their mean, against 30 ps), flat
+func hold at FF (-9.0 ps, TNS -199.1 ps, from the top's ``cfg_data[0]``
+register into a tile's coefficient shadow register) and the top's VDD
+share of the summed drop (2.504%; the sum, 2.714%, passes). Flat shift
+hold passes at +29.7 ps (SS) and +11.1 ps (FF), and does not show the
+``scan_in[17]`` miss that sign-off reports: the flat check reads the shift
+constraints with ``test_mode`` held, under which OpenSTA leaves gated
+registers untimed, as below. This is a weakness of the flat check, not yet
+mended.
+
+Causes found on this run's databases
+------------------------------------
+
+Each was read on the run's own databases with scratch scripts outside the
+repository, and each fix was tried on a copy of the run's placed database
+(scratch folders under ``/var/cache/roach-tsc/exp/build``) before commit
+26910eb.
+
+* North taps. The 50 late groups all hang on the north taps. At FF the
+  north tap ``clock_tap_north_2`` is clocked at 294.3 ps, after the tiles'
+  pins (260 to 270 ps), and the two tree levels above each gate and two
+  below it add about 100 ps more. A trial that ran each north and south
+  branch through repeaters at most 40 um apart made it worse (groups up to
+  632.1 ps at SS, target 557.9 ps) and was dropped. A trial that drives the
+  north taps' gates with no tree between brought every group to at most
+  565.7 ps, five of them over 560 ps.
+* Clock slew. ``clknet_1_1_0_capture.sample_clock`` drove seven registers
+  169 by 61 um apart; the tree's estimates give 147.3 ps of slew at SS at
+  ``capture.sample_slot[0]``. Gate copies bounded to 60 um across, with the
+  north change, gave a worst register clock slew of 47.4 ps on the same
+  estimates (126 gate copies).
+* Shift hold. ``flow/roach_tsc/cts_shift_hold.tcl`` held ``test_mode`` at
+  1 by the shift constraints, so OpenSTA passed no edge through the clock
+  gates and ``memory[3].store.pin_data[21]`` was untimed there: a report to
+  it found no path. With ``test_mode`` left free the session reads it at
+  -22.2 ps (SS) and -11.2 ps (FF) and repairs it with 1,269 to 1,409
+  buffers (+22.4 ps SS, +15.0 ps FF after).
+* Estimated against routed clock arrivals. Routed, every top register is
+  clocked earlier than the tree's estimates (by 44.4 ps at SS on average,
+  19.6 to 69.7 ps), the tiles' pins by 19.6 to 31.4 ps. The output
+  registers move most (69.2 ps). Not yet acted on.

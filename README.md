@@ -94,6 +94,15 @@ unconnected supplies), the tile's floorplan and scan check, and
 | `make top-bumps` | the bump feed points in `signoff/roach_tsc.bumps.toml` (committed) |
 | `make -C tests/cdc prove` | formal check of the register crossing (about 30 minutes) |
 
+`make signoff` runs its parts in this order, each into its own log under
+`build/signoff/parts/`: the tile to its views; then the tile's sign-off
+(7 cores) beside the top's build (8 threads, detailed routing on 12); then
+the netlist simulations (4 threads) beside the top's sign-off (the other
+cores); then the layout checks. Every part runs even when an earlier one
+fails, the failed parts are listed in `build/signoff/parts/failed`, and the
+recipe fails at the end if any did. The wall time goes to
+`build/signoff/make_signoff.log`; `runs/README.rst` gives the last one.
+
 Build products go to `build/`, which is never committed. Runs and their
 records are in `runs/`. The sign-off command is `signoff`; pass
 `SIGNOFF_RECORD=--record` to `make tile-signoff` or `make top-signoff`

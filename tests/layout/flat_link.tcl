@@ -77,3 +77,15 @@ if {[info exists ::env(LAYOUT_CLOCKS)] && $::env(LAYOUT_CLOCKS) eq "ideal"} {
 }
 puts "FLAT reading $sdc"
 read_sdc $sdc
+
+# Time the gated registers in shift
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, and the shift constraints hold test_mode at 1, so every gated
+# register would be untimed: the first flat run of make signoff passed shift
+# hold where sign-off failed it at the first flop of chain 17. Test mode is
+# left free here, so that the gates pass the clock, and scan_en alone
+# selects the shift paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+  puts "FLAT test_mode left free, so that gated registers are timed in shift"
+}

@@ -82,7 +82,7 @@ First review
        asserted.
      - top bench ``test=reset_dac`` (reset values after a compute reset
        with the engine busy); sign-off gatesim on the routed top (passed,
-       runs top-route-3 and top-route-4)
+       runs top-route-3, top-route-4 and make-signoff-2)
    * - R9
      - medium
      - A refused access completed in one cycle, and the next transfer's
@@ -96,16 +96,16 @@ First review
      - Split of 0.5% for the tile and 2.5% for the top, feed points as pad
        footprints on M9, and a bump column over the SRAMs.
      - sign-off ir at both levels (tile 0.21% of its 0.5%) and the summed
-       drop, ``make check-ir``: the sum passes (2.81% VDD, 1.97% VSS) and
+       drop, ``make check-ir``: the sum passes (2.81% VDD, 2.01% VSS) and
        the top's VDD share fails, 2.60% of 2.5% (listed open, run
-       top-route-4)
+       make-signoff-2)
    * - R11
      - medium
      - The insertion budget had no margin and assumed 180 ps inside the tile.
      - Budget of 25 ps driver, 330 ps to the tile pin and 240 ps in the
        tile, with the H-tree root where columns 0 and 7 are equal.
-     - ``make check-clock`` on the flat layout (555.4 ps to the tiles'
-       registers at SS, late 596.0 ps, run top-route-4), and the top clock
+     - ``make check-clock`` on the flat layout (546.3 ps to the tiles'
+       registers at SS, late 586.7 ps, run make-signoff-2), and the top clock
        tree run record
    * - R12
      - medium
@@ -128,7 +128,8 @@ First review
      - Port registers of both levels within 30 ps of their mean at SS and
        FF, with short branches padded by the trunk's mix.
      - ``make check-clock`` at SS and FF, which fails on the routed top
-       (46.4 ps at SS and 55.2 ps at FF, run top-route-4, listed open)
+       (37.8 ps at SS and 48.6 ps at FF, run make-signoff-2, listed open);
+       sign-off's own port skew limit passes on that run
 
 Second review
 -------------

@@ -219,3 +219,13 @@ are given once global and detailed routing have run.
      - 0 routing violations; sign-off drc, lvs and routing pass
      - 437 mm of wire, 28,230 cells
      - ``top_route.rst``
+   * - make-signoff-2 (top)
+     - roach_tsc
+     - make signoff on the first run's build folder (commit ef4cea1): north gates without a tree, gate copies at most 60 um across, shift hold session with gated registers timed; the top from its tree, detailed route (2,873 s), threshold-voltage ECO (158 swaps), GDS, full sign-off, layout checks; 5,921 s in all; the top's sign-off then again in full with ``--record``
+     - +3.2 (extracted)
+     - 0
+     - +15.7 (FF +2.5)
+     - 0
+     - 0 routing violations; sign-off drc, lvs and routing pass
+     - 437 mm of wire, 28,895 cells after the tree
+     - ``top_route.rst``, ``roach_tsc/``

@@ -295,3 +295,57 @@ the tile by its Liberty view, passes. Sign-off reads hold at FF as -2.2 ps
 on a top scan path, and -23.7 ps in shift mode at SS from ``scan_in[17]``,
 which the flat check does not report; the cause of that difference was not
 traced.
+
+The cause, found in run make-signoff-1: the shift constraints hold
+``test_mode`` at 1, under which OpenSTA passes no clock edge through a clock
+gate, so the flat check left every gated register untimed in shift mode.
+Since commit ef4cea1 it leaves ``test_mode`` free in its shift sessions;
+on make-signoff-1's layout it then reads -21.3 ps at SS on the
+``scan_in[17]`` path and fails (scratch out folder
+``/var/cache/roach-tsc/flat_test``).
+
+Routed layouts of runs make-signoff-1 and make-signoff-2
+---------------------------------------------------------
+
+``make layout-checks`` ran as the last part of each ``make signoff``, on
+that run's sign-off out folders. Run make-signoff-1 used the flat check
+before commit ef4cea1 (shift sessions without the gated registers).
+
+=================  ==============================  ==============================
+Check              make-signoff-1                  make-signoff-2
+=================  ==============================  ==============================
+check-slvt         PASS. Top 2.10%, tile 8.45%,    PASS. Top 612 of 28,914
+                   whole block 8.02% of 419,974    (2.12%), tile 8.45%, whole
+                                                   block 33,716 of 420,658
+                                                   (8.02%)
+check-outline      PASS                            PASS
+check-banks        PASS                            PASS
+check-ir           FAIL. Top VDD 2.504% of its     FAIL. Top VDD 2.596% of its
+                   2.5%; sum 2.714% and 1.991%     2.5%; sum 2.807% and 2.005%
+check-clock        FAIL. Insertion 555.1 ps (late  FAIL. Insertion 546.3 ps
+                   595.7 ps), skew 43.9, 32.2 and  (late 586.7 ps), skew 44.2,
+                   27.2 ps; port registers 43.7 ps 32.9 and 28.3 ps; port
+                   (SS) and 53.5 ps (FF)           registers 37.8 ps (SS, 140
+                                                   over) and 48.6 ps (FF, 90)
+check-flat-timing  FAIL. func FF hold -9.0 ps      FAIL. func and shift FF hold
+                                                   -7.8 ps
+=================  ==============================  ==============================
+
+Flat timing of make-signoff-2, in ps, 420,658 cells:
+
+=====  ======  =========  =========  ========  ========
+Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
+=====  ======  =========  =========  ========  ========
+func   SS      +3.2       0          +15.7     0
+func   FF      +207.6     0          -7.8      -84.5
+shift  SS      +6,904.8   0          +15.7     0
+shift  FF      +7,068.7   0          -7.8      -80.3
+=====  ======  =========  =========  ========  ========
+
+Both FF misses are the same path, from the top's ``cfg_data[0]`` register
+into lane[0]'s coefficient shadow register, which sign-off, timing the
+tile by its Liberty view, passes. In make-signoff-2 the port registers
+over 30 ps are the top's, all early: ``dac_data`` (72 at SS),
+``capture.sample_word`` (68 at SS) and ``capture.observation_data`` (50 at
+FF); the top's port registers' mean is 496.6 ps against the tiles' 522.6 ps
+at SS.

@@ -390,3 +390,25 @@ The tile check reused its Verilator model from the earlier run, since the
 tile's netlist did not change. Chains 16 to 18 hold 1,157, 1,157 and 1,158
 flops and chain 19 94, as stitched after placement with the output
 registers beside their ports.
+
+Final netlists of runs make-signoff-1 and make-signoff-2
+--------------------------------------------------------
+
+``make sim-checks SIM_THREADS=4`` ran inside each ``make signoff``, beside
+the top's sign-off, on that run's final netlists. Both runs gave the same
+results; the times below are make-signoff-2's.
+
+===========  ==============================================  ======
+Check        Result                                          Total
+===========  ==============================================  ======
+scan-tile    PASS, 1 chain of 1,239 flops, 0 errors,         4 s
+             scan mode protocol kept
+scan-top     PASS, 20 chains (23,390 scan flops, 3,566 of    162 s
+             them the top's), 0 errors, protocol kept
+xprop        PASS, no control output unknown after reset     150 s
+latency      PASS, 12 cycles on every lane                   59 s
+===========  ==============================================  ======
+
+Chains 16 to 19 hold 1,157, 1,157, 1,158 and 94 flops. The 1,269 buffers that
+make-signoff-2's shift hold session added are in its netlist, and every
+chain's bits arrive intact.

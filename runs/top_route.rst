@@ -569,10 +569,11 @@ func hold at FF (-9.0 ps, TNS -199.1 ps, from the top's ``cfg_data[0]``
 register into a tile's coefficient shadow register) and the top's VDD
 share of the summed drop (2.504%; the sum, 2.714%, passes). Flat shift
 hold passes at +29.7 ps (SS) and +11.1 ps (FF), and does not show the
-``scan_in[17]`` miss that sign-off reports: the flat check reads the shift
+``scan_in[17]`` miss that sign-off reports: the flat check read the shift
 constraints with ``test_mode`` held, under which OpenSTA leaves gated
-registers untimed, as below. This is a weakness of the flat check, not yet
-mended.
+registers untimed, as below. Commit ef4cea1 leaves ``test_mode`` free in
+the flat shift sessions; on this run's layout the flat check then reads
+-21.3 ps at SS on that path and fails.
 
 Causes found on this run's databases
 ------------------------------------
@@ -605,3 +606,89 @@ repository, and each fix was tried on a copy of the run's placed database
   clocked earlier than the tree's estimates (by 44.4 ps at SS on average,
   19.6 to 69.7 ps), the tiles' pins by 19.6 to 31.4 ps. The output
   registers move most (69.2 ps). Not yet acted on.
+
+Second make signoff run (make-signoff-2)
+----------------------------------------
+
+``make signoff`` ran again on commit ef4cea1 with the first run's build
+folder, so only the changed stages ran: the tile's stages were current
+(its sign-off ran again, SIGNOFF PASS with the same figures), and the top
+ran from its clock tree. It took 5,921 s: top 3,526 s (tree 195 s, shift
+hold session 34 s, global route 277 s, detailed route 2,873 s in five
+passes, 7,302, 965, 511, 31 and 0 violations, peak 24.1 GB), netlist
+simulations 374 s beside the top's sign-off 2,021 s, layout checks 373 s.
+
+* Tree: 126 gate copies; after six padding rounds every register group is
+  clocked at most 565.7 ps at SS on the tree's estimates, and the top's
+  registers' mean is 548.8 ps against the tiles' 551.6 ps (347.0 against
+  366.3 ps at FF). The shift hold session read -22.2 ps (SS) and -11.2 ps
+  (FF) at ``memory[3].store.pin_data[21]`` and added 1,269 buffers
+  (+22.4 ps SS, +15.0 ps FF after).
+* Global routes: setup -47.1 ps at SS (TNS -2,083.7 ps), hold +11.0 ps at
+  FF, no overflow.
+* Routed and extracted: setup -36.8 ps at SS, hold +2.5 ps at FF; the
+  threshold-voltage ECO swapped 158 cells and reached +3.2 ps
+  (``runs/roach_tsc/vt_summary.txt``); 437 mm of wire, 296,407 vias.
+
+.. image:: roach_tsc/roach_tsc_routed.png
+
+Sign-off of the top in that run (``build/signoff/roach_tsc``) found no
+miss in slack or clocks: hold passes in both modes at every corner, and
+the port skew and clock slew limits are met. The check still failed, on
+the three pending rows (hold, port skew, clock slew) under which nothing
+failed any longer, and on the record, whose figures had moved (worst hold
++2.5 ps against the recorded -23.7 ps). Those rows are removed, and the
+top's sign-off ran again in full with ``--record``
+(``make top-signoff SIGNOFF_RECORD=--record``, 1,589 s on 15 cores, out
+folder ``build/signoff/roach_tsc``, ``runs/signoff.csv`` updated): SIGNOFF
+OPEN, 28 checks passed, open on ir alone
+(``runs/roach_tsc/signoff_summary.txt``).
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+slack                  pass. Setup func +3.2 ps (SS), +153.7 ps (TT),
+                       +237.2 ps (FF), shift +7.13 ns and more; hold
+                       +15.7 ps (SS), +12.4 ps (TT), +2.5 ps (FF) in both
+                       modes
+clocks                 pass. Port registers within 35.3 ps of their mean
+                       (at most 44.45 ps), clock slew at most 22.9 ps,
+                       skew 56.7 ps, mean insertion 499.0 ps at SS
+ir                     open. VDD 2.60% (18.2 mV) at ``clock_pad_441``
+                       (4.725, 38.61 um), against 2.5%; VSS 1.82%
+drc                    pass, on 372 of 1,860 windows (133,566 stock markers
+                       not judged)
+lvs, routing, equiv,   pass
+gatesim, crossings,
+mutants, coverage
+=====================  ====================================================
+
+The layout checks pass the SLVT share, outlines, bank slices, the tiles'
+insertion (546.3 ps at SS, late 586.7 ps) and skew (44.2, 32.9 and
+28.3 ps), and the summed drop (VDD 2.807%, VSS 2.005%). They fail:
+
+* flat hold at FF, -7.8 ps in both modes (TNS -84.5 ps func, -80.3 ps
+  shift), from the top's ``cfg_data[0]`` register into lane[0]'s
+  coefficient shadow register, which the tile's view lets pass at the top;
+  flat func SS (setup +3.2 ps, hold +15.7 ps) and shift SS (hold
+  +15.7 ps) pass;
+* the port registers of both levels, 37.8 ps (SS, 140 of 4,961) and
+  48.6 ps (FF, 90) from their mean against 30 ps: the top's port registers
+  (``dac_data``, ``capture.sample_word``, ``capture.observation_data``)
+  are now early, their mean 496.6 ps against the tiles' 522.6 ps at SS;
+* the top's VDD share of the drop, 2.596% against 2.5%.
+
+Next fixes after the second run
+-------------------------------
+
+* Routed clocks come earlier than the tree's estimates, and more so for
+  the top's registers (44 ps at SS on average in make-signoff-1) than for
+  the tiles' pins (20 to 31 ps). Matching the top's groups to a target
+  some 20 ps after the tiles' registers at SS would centre the port
+  registers of both levels; the tiles' insertion is not moved by it.
+* Flat hold into the tiles' configuration shadow registers: a hold margin
+  on the top's paths into the tiles, or the tile's view written with the
+  4 to 8 ps that flat timing finds worse inside the tile.
+* The west edge's VDD drop: a strap or feed point nearer the core's west
+  edge below the first SRAM, where the capture unit's observation
+  registers sit.

@@ -10,7 +10,7 @@ placed sixteen times.
 
 ![Routed tile, from its GDS](runs/farrow_tile/farrow_tile_routed.png)
 
-![Routed top, from its GDS (run top-route-4)](runs/roach_tsc/roach_tsc_routed.png)
+![Routed top, from its GDS (run make-signoff-2)](runs/roach_tsc/roach_tsc_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
@@ -21,38 +21,44 @@ The specification is `doc/plan.rst`, the ports and registers are in
 The tile is routed and signed off: `signoff run signoff/farrow_tile.toml`
 gives SIGNOFF PASS. The top is routed (0 routing violations), has its GDS,
 and `signoff run signoff/roach_tsc.toml` has run on it in full (run
-top-route-4). Its verdict is SIGNOFF FAIL, so the design as a whole is not
-signed off. Setup, slew and load, and the power grid's DRC now pass; hold
-in shift mode and at FF, the capture registers' clock skew and slew, and the
-top's VDD drop miss their limits. The full run read a database that had
-lost the router's patches in the threshold-voltage ECO; the flow now keeps
-them, and routing, LVS and DRC, run again on the corrected database, pass
-(`runs/top_route.rst`). The open items stand in `signoff/pending` and in
-the run records.
+make-signoff-2). Setup and hold in both modes at every corner, clock slew
+and port skew, DRC, LVS and routing pass at the top; its one open item is
+the VDD drop at the core's west edge, 2.60% against the top's 2.5% share,
+so its verdict is SIGNOFF OPEN and the design as a whole is not signed
+off. The project's own layout checks still fail on flat hold at FF into
+the tiles' configuration shadow registers (-7.8 ps), on the port
+registers of both levels (37.8 ps at SS and 48.6 ps at FF from their mean,
+against 30 ps) and on the same VDD share. The open items stand in
+`signoff/pending` and in `runs/top_route.rst`.
+
+`make signoff` from an empty build folder took 7,540 s (2 h 6 min) on 15
+cores, on commit d0f9024 (run make-signoff-1); the commits after it change
+the top's clock tree stage and the flat check, and were run with that
+build folder (5,921 s, run make-signoff-2).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Samples per cycle | 16 | 16 | top bench `test=workload` |
 | Latency, every lane | at most 17, equal | 12 on every lane (RTL, and the final routed netlist) | top bench, `make check-latency` |
 | Correlation pass | 1,024 cycles | 1,024 | top bench `test=workload` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | `make tile-signoff` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, runs make-signoff-1 and -2) | `make tile-signoff` |
 | Tile setup and hold | 0 or more | +4.0 ps (SS), +8.6 ps (FF hold) | `make tile-signoff` |
 | Tile DRC, LVS | clean | 0 violations, LVS clean | `make tile-signoff` |
 | Tile IR drop | 0.5% share of 3% | 0.21% | `make tile-signoff` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (run top-route-4): hold, clocks and ir stay open; routing, LVS and DRC pass on the corrected database | `make top-signoff` |
-| Top setup and hold | 0 or more | setup +7.3 ps (SS), +197.3 ps (TT), +254.0 ps (FF); hold func +1.0 (SS), +3.3 (TT), -2.2 ps (FF), shift -23.7 (SS), -8.7 (TT), -3.5 ps (FF) | `make top-signoff`, `make check-flat-timing` |
-| Top DRC, LVS | clean | 0 DRC markers beyond the stock rules (372 of 1,860 windows), LVS clean, routing check clean, on the database with the router's patches | `signoff run --only routing,lvs,drc` |
-| Summed IR drop | at most 3% per rail | 2.81% (VDD), 1.97% (VSS); the top's VDD share 2.60% of its 2.5% | `make check-ir` |
-| Port registers' clock | within 30 ps of their mean | up to 46.4 ps (SS), 55.2 ps (FF) | `make check-clock` |
-| Insertion delay at SS | at most 595 ps | 555.4 ps to the tiles' registers (late 596.0 ps), routed and extracted | `make check-clock` |
-| Skew over all tiles' registers | at most 100 ps | 42.6 ps (SS), 31.2 ps (TT), 26.4 ps (FF), routed and extracted | `make check-clock` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN (run make-signoff-2): 28 checks pass, ir stays open | `make top-signoff` |
+| Top setup and hold | 0 or more | setup func +3.2 ps (SS), +153.7 ps (TT), +237.2 ps (FF); hold +15.7 (SS), +12.4 (TT), +2.5 ps (FF) in func and shift; flat timing of the whole hierarchy fails hold at FF, -7.8 ps | `make top-signoff`, `make check-flat-timing` |
+| Top DRC, LVS | clean | 0 DRC markers beyond the stock rules (372 of 1,860 windows), LVS clean, routing check clean | `make top-signoff` |
+| Summed IR drop | at most 3% per rail | 2.81% (VDD), 2.01% (VSS); the top's VDD share 2.60% of its 2.5% | `make check-ir` |
+| Port registers' clock | within 30 ps of their mean | up to 37.8 ps (SS), 48.6 ps (FF), the top's port registers early; sign-off's own limit (44.45 ps) passes at 35.3 ps | `make check-clock` |
+| Insertion delay at SS | at most 595 ps | 546.3 ps to the tiles' registers (late 586.7 ps), routed and extracted | `make check-clock` |
+| Skew over all tiles' registers | at most 100 ps | 44.2 ps (SS), 32.9 ps (TT), 28.3 ps (FF), routed and extracted | `make check-clock` |
 | Scan shift | every chain | 20 chains at the top and 1 in the tile, 0 errors, final netlists | `make check-scan-top` |
 | Tile starting utilization | 58% | 58% at floorplan | `make tile-floorplan` |
 | Top starting utilization | 52% | 52.3% at floorplan, core 588.8 x 295.9 um | `make top-floorplan` |
 | Slice displacement | at most 1.5 um per bank | 0.0 um (bank flops placed FIRM) | `make tile-slices` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.5% | `signoff run --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 90% and 95% | `signoff run --only mutants` |
-| SLVT share | at most 35% | tile 8.45%, top 1.91%, whole block 8.01% of 419,870 cells, routed | `make check-slvt` |
+| SLVT share | at most 35% | tile 8.45%, top 2.12%, whole block 8.02% of 420,658 cells, routed | `make check-slvt` |
 
 Figures come from the runs recorded in `runs/`. RTL freeze is declared:
 from here on an RTL change needs a reason from a report, a review or a

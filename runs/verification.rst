@@ -197,7 +197,9 @@ more, so CI was estimated at 28 to 30 minutes. A clean clone with coverage in
 the bench step and the early top check on its own tile views then ran
 ``bash .ci/run`` in 27 minutes, with every step passing, on a machine also
 routing the top on 10 threads. The handshake proof (``make -C tests/cdc prove``, about
-30 minutes) is not part of it.
+30 minutes) is not part of it. On commit 5edd187 a clean clone ran
+``.ci/run`` with an empty ``HOME`` in 853 s (14 minutes), every step
+passing, on an otherwise idle machine.
 
 RTL freeze
 ----------

@@ -59,6 +59,21 @@ foreach inst [$block getInsts] {
   if {[llength $groups] == 1} {
     continue
   }
+  # The gate itself keeps the first group and moves to its centre, as each
+  # copy does. Left where placement put it, beside its enable logic, the
+  # output gate stood at (63.4, 166.6 um) with its registers on the south
+  # edge: it hung on a west tap 200 um away, and in run make-signoff-3 its
+  # registers (dac_data of lanes 0 and 1) came out of routing 61 ps earlier
+  # than the tree's estimates against 20 to 30 ps for the other groups,
+  # 43 ps before the port registers' mean at FF.
+  set xs {}
+  set ys {}
+  foreach item [lindex $groups 0] {
+    lassign $item iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   foreach group [lrange $groups 1 end] {
     set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_[incr gate_copies]"]
     foreach pin {CLK ENA SE} {
@@ -343,49 +358,85 @@ foreach iterm $gate_pins {
 # so each group approaches the target from below, first in strong buffers
 # and then in small ones.
 #
-# The target lies top_register_lag after the tiles' registers at SS, and
-# after them at FF by the same share of the tiles' insertion. Routed wires
-# are faster than the tree's estimates, and the top's registers, whose
+# The target lies top_register_lag after the tiles' registers at SS. Routed
+# wires are faster than the tree's estimates, and the top's registers, whose
 # whole path is top wiring, gain more than the tiles' registers behind
 # their clock pins: in run make-signoff-2 they came out 26 ps before the
-# tiles' port registers at SS, and 18 ps at FF. A group's lack is the mean
-# of its lack at SS and its lack at FF in SS terms, since the port register
-# budget holds at both corners and a buffer delays both: there the dac_data
-# registers spread over 27 ps at SS and 50 ps at FF. SRAMs are matched at
-# SS alone.
-set pad_count 0
-for {set round 1} {$round <= $pad_rounds} {incr round} {
-  set tiles_ss [tile_register_arrival SS]
-  set tiles_ff [tile_register_arrival FF]
-  set ff_to_ss [expr {$tiles_ss / $tiles_ff}]
-  set target [expr {$tiles_ss + $top_register_lag}]
-  set target_ff [expr {$tiles_ff + $top_register_lag / $ff_to_ss}]
-  set means [tap_register_means $group_roots SS]
-  set means_ff [tap_register_means $group_roots FF]
-  dict for {group mean} $means {
-    if {[dict exists $means_ff $group]} {
-      dict set means $group [expr {$target - (($target - $mean) + ($target_ff - [dict get $means_ff $group]) * $ff_to_ss) / 2}]
-    }
+# tiles' port registers at SS, and 18 ps at FF. Groups are matched at SS
+# alone. Run make-signoff-3 matched each group on the mean of its lack at
+# SS and at FF; that left the capture unit's observation registers 37 ps
+# after the port registers' mean at SS, and did not mend the FF spread,
+# which came from the output gate's estimate.
+# Find the groups of the top's port registers
+# The registers behind sample_data, sample_valid, obs_data and obs_valid,
+# and those that drive dac_data, hold the port budget with the tiles' port
+# registers. In run exp-clock2, matched as the other groups, they came out
+# of routing 5.6 ps (SS) and 3.9 ps (FF) before the tiles' port registers
+# on average, and the capture unit's observation registers 31.0 ps before
+# the mean of all port registers at FF (5.2 ps before it at SS), since
+# their branch is mostly pad buffers, whose delay falls more from SS to FF
+# than the tiles' wire. Their groups are matched port_register_lag later.
+set port_groups [dict create]
+array unset tap_of_net_cache
+set port_pins [concat \
+  [get_fanout -from [get_ports {sample_data[*] sample_valid obs_data[*] obs_valid}] -endpoints_only -flat] \
+  [get_fanin -to [get_ports {dac_data[*]}] -startpoints_only -flat]]
+foreach pin $port_pins {
+  if {[string first / [get_full_name $pin]] < 0} {
+    continue
   }
+  set clock_iterm [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    continue
+  }
+  set group [tap_of_net [$clock_iterm getNet] $group_roots]
+  if {$group ne ""} {
+    dict incr port_groups $group
+  }
+}
+array unset tap_of_net_cache
+puts "CLOCK [dict size $port_groups] groups hold port registers: [join [lmap {group count} $port_groups {string cat $group " " $count}] {, }]"
+proc port_group_lag {group} {
+  global port_groups port_register_lag
+  return [expr {[dict exists $port_groups $group] ? $port_register_lag : 0.0}]
+}
+
+set pad_count 0
+set group_pad_names [dict create]
+set fine_padded [dict create]
+set fine_delays {}
+set fine_pad_delay $fine_pad_step
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  set target [expr {[tile_register_arrival SS] + $top_register_lag}]
+  set means [tap_register_means $group_roots SS]
   foreach name $sram_pins {
     dict set means $name [expr {[pin_arrival $name SS] + $sram_clock_lead}]
+  }
+  # Measure what the last round's small pads added
+  dict for {group before} $fine_padded {
+    lappend fine_delays [expr {[dict get $means $group] - $before}]
+  }
+  set fine_padded [dict create]
+  if {[llength $fine_delays]} {
+    set fine_pad_delay [lindex [lsort -real $fine_delays] [expr {[llength $fine_delays] / 2}]]
+    puts [format "CLOCK small pads add %.1f ps at SS (median of %d)" $fine_pad_delay [llength $fine_delays]]
   }
   set plan [dict create]
   if {$round == 1} {
     dict for {group mean} $means {
       if {[dict exists $gate_taps $group]} {
         set tap [dict get $gate_taps $group]
-        set lack [expr {$target - $mean}]
+        set lack [expr {$target + [port_group_lag $group] - $mean}]
         if {![dict exists $plan gates:$tap] || $lack < [dict get $plan gates:$tap]} {
           dict set plan gates:$tap $lack
         }
       } elseif {[lindex [dict get $group_pads $group] 0] eq "net"} {
-        dict set plan $group [expr {$target - $mean}]
+        dict set plan $group [expr {$target + [port_group_lag $group] - $mean}]
       }
     }
   } else {
     dict for {group mean} $means {
-      dict set plan $group [expr {$target - $mean}]
+      dict set plan $group [expr {$target + [port_group_lag $group] - $mean}]
     }
   }
   set added 0
@@ -405,7 +456,20 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
       set step $fine_pad_step
       set cell $fine_pad_cell
     }
-    set buffers [expr {int(floor($lack / $step))}]
+    # Strong pads are rounded down. Small pads go one a round, to a group
+    # that lacks over half a small pad's delay as measured in the rounds
+    # before: rounded down, as the strong ones, they left groups anywhere up
+    # to 14 ps below the target, and in run exp-clock2 the two groups of the
+    # observation registers, 21 ps apart in this stage's estimates, came out
+    # of routing 19 ps apart.
+    if {$round <= $coarse_pad_rounds} {
+      set buffers [expr {int(floor($lack / $step))}]
+    } else {
+      set buffers [expr {$lack > $fine_pad_delay * $fine_pad_threshold ? 1 : 0}]
+      if {$buffers} {
+        dict set fine_padded $group [dict get $means $group]
+      }
+    }
     for {set pad 0} {$pad < $buffers} {incr pad} {
       set name "clock_pad_[incr pad_count]"
       if {$kind eq "net"} {
@@ -414,6 +478,9 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
         pad_clock_pin $object $name $cell
       }
       incr added
+      if {![string match gates:* $group]} {
+        dict lappend group_pad_names $group $name
+      }
     }
   }
   set values [dict values $means]
@@ -423,6 +490,39 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
     break
   }
   detailed_placement
+  estimate_parasitics -placement
+}
+
+# Trim the groups that overshoot
+# A group more than trim_threshold past its target has its last own LVT
+# pad swapped for its SLVT twin, which is about 8 ps faster at SS and fits
+# the same site, once a round.
+for {set trim 1} {$trim <= $trim_rounds} {incr trim} {
+  set target [expr {[tile_register_arrival SS] + $top_register_lag}]
+  set means [tap_register_means $group_roots SS]
+  foreach name $sram_pins {
+    dict set means $name [expr {[pin_arrival $name SS] + $sram_clock_lead}]
+  }
+  set swapped 0
+  dict for {group mean} $means {
+    if {$mean - $target - [port_group_lag $group] <= $trim_threshold || ![dict exists $group_pad_names $group]} {
+      continue
+    }
+    foreach name [lreverse [dict get $group_pad_names $group]] {
+      set inst [$block findInst $name]
+      if {[regexp {^(BUF.*)_75t_L$} [[$inst getMaster] getName] -> stem]} {
+        $inst swapMaster [[ord::get_db] findMaster ${stem}_75t_SL]
+        incr swapped
+        break
+      }
+    }
+  }
+  set values [dict values $means]
+  puts [format "CLOCK trim %d: target %.1f ps, groups from %.1f to %.1f ps, %d pads swapped to SLVT" \
+    $trim $target [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $swapped]
+  if {$swapped == 0} {
+    break
+  }
   estimate_parasitics -placement
 }
 set means_ff [tap_register_means $group_roots FF]

@@ -16,10 +16,16 @@ set clock_cluster_diameter 40
 set pad_step 26.0
 set gate_pad_cell BUFx4_ASAP7_75t_L
 set gate_pad_step 28.0
-set pad_rounds 6
+set pad_rounds 9
 set coarse_pad_rounds 4
 set fine_pad_cell BUFx2_ASAP7_75t_L
-set fine_pad_step 14.0
+# A small pad adds about this much at SS (20.6 ps measured in run
+# exp-clock3); a group gets one when it lacks fine_pad_threshold of it, and
+# groups over trim_threshold past their target are trimmed by SLVT swaps
+set fine_pad_step 20.0
+set fine_pad_threshold 0.3
+set trim_threshold 4.0
+set trim_rounds 3
 set gate_split_size 24
 set gate_split_diameter 60.0
 
@@ -31,6 +37,9 @@ set sram_clock_lead 70.0
 # SS (cts.tcl): routing takes about as much more from the top's clock paths
 # than from the tiles' (run make-signoff-2).
 set top_register_lag 26.0
+# The groups of the top's port registers are matched this much later still
+# (cts.tcl, from run exp-clock2)
+set port_register_lag 7.0
 set cts_hold_margin 10
 # Hold uncertainty across the tiles' boundary in the hold repairs, in place
 # of the SDC's 8 ps: flat timing of run make-signoff-2, on sign-off's

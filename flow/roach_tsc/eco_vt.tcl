@@ -223,6 +223,178 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 puts "ECO $hold_swaps clock buffers swapped for hold"
 report_slacks "hold swapped"
 
+# Clock late port registers earlier
+# Sign-off holds each port register of the top within its port skew limit
+# of the mean clock arrival over all the top's registers (44.45 ps), at
+# every corner. The port registers follow the tiles' registers, whose
+# branches are half wire, while most of the top's registers hang on
+# branches of pad buffers, whose delay falls more from SS to FF: in run
+# exp-clock3 the mean came 27.6 ps before the port registers' own at FF,
+# and dac_data of lanes 0 and 1 lay 47.5 ps after it. A port register more
+# than port_skew_target after the mean at SS or FF has the nearest LVT
+# clock buffer up its clock path, through its clock gate, swapped for its
+# SLVT twin, if every register below that buffer is such a port register.
+# Clock gates are not swapped. Every swap is followed by a full delay
+# update: after swapping the tap buffer above the output gate and back,
+# the incremental update left this session reading -913.7 ps of setup
+# slack at SS in run exp-clock3, which a full update put right. The swap
+# stays only if those registers' pins keep their slack as the hold swaps
+# above do, no worst slack of the block falls below zero, and the register
+# comes nearer the mean.
+set port_skew_target 40.0
+proc clock_fanout_registers {driver} {
+  set registers {}
+  set frontier [list $driver]
+  while {[llength $frontier]} {
+    set next {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $frontier] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set ref [get_property $cell ref_name]
+      if {[string match BUF* $ref] || ([string match ICG* $ref] && [get_property $load is_clock])} {
+        lappend next [get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        lappend registers $cell
+      }
+    }
+    set frontier $next
+  }
+  return $registers
+}
+proc port_register_deviations {port_pins} {
+  lassign [::clock_arrival::measure dac_clk] name pins means
+  set deviations [dict create]
+  dict for {pin corners} $pins {
+    set pin_name [sta::get_full_name $pin]
+    if {![dict exists $port_pins $pin_name]} {
+      continue
+    }
+    set worst 0.0
+    foreach corner {SS FF} {
+      set deviation [sta::time_sta_ui [expr {[dict get $corners $corner] - [dict get $means $corner]}]]
+      if {$deviation > $worst} {
+        set worst $deviation
+      }
+    }
+    dict set deviations $pin_name $worst
+  }
+  return $deviations
+}
+proc block_worst_slacks {} {
+  set slacks {}
+  foreach corner {SS FF} {
+    lappend slacks [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]
+  }
+  return $slacks
+}
+set port_pins [dict create]
+foreach pin [concat \
+    [get_fanout -from [get_ports {sample_data[*] sample_valid obs_data[*] obs_valid}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports {dac_data[*]}] -startpoints_only -flat]] {
+  if {[string first / [get_full_name $pin]] < 0} {
+    continue
+  }
+  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+  if {$clock_pin ne ""} {
+    dict set port_pins [get_full_name $clock_pin] 1
+  }
+}
+set port_swaps 0
+set rejected [dict create]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set deviations [port_register_deviations $port_pins]
+  set late [dict create]
+  dict for {pin_name deviation} $deviations {
+    if {$deviation > $port_skew_target} {
+      dict set late $pin_name $deviation
+    }
+  }
+  puts [format "ECO port skew pass %d: %d of %d port registers more than %.1f ps after the mean, worst %.1f ps" \
+    $pass [dict size $late] [dict size $deviations] $port_skew_target [tcl::mathfunc::max 0 {*}[dict values $deviations]]]
+  if {[dict size $late] == 0} {
+    break
+  }
+  set changed 0
+  set tried [dict create]
+  dict for {pin_name deviation} $late {
+    # The nearest LVT buffer or gate up the clock path that clocks port
+    # registers alone
+    set sink [get_pins $pin_name]
+    set chosen ""
+    while {1} {
+      set driver [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set ref [get_property $cell ref_name]
+      if {![string match BUF* $ref] && ![string match ICG* $ref]} {
+        break
+      }
+      set registers [clock_fanout_registers $driver]
+      set own 1
+      foreach register $registers {
+        set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock"]
+        if {$clock_pin eq "" || ![dict exists $port_pins [get_full_name $clock_pin]]} {
+          set own 0
+          break
+        }
+      }
+      if {!$own} {
+        break
+      }
+      if {[regexp {^(BUF.*)_75t_L$} $ref -> stem] && ![dict exists $rejected [[sta::sta_to_db_inst $cell] getName]]} {
+        set chosen [sta::sta_to_db_inst $cell]
+        break
+      }
+      set sink [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+      if {$sink eq ""} {
+        set sink [get_pins -of_objects $cell -filter "direction == input"]
+      }
+    }
+    if {$chosen eq "" || [dict exists $tried [$chosen getName]]} {
+      continue
+    }
+    dict set tried [$chosen getName] 1
+    set registers [clock_fanout_registers [get_pins -of_objects [get_cells [$chosen getName]] -filter "direction == output"]]
+    set master [[$chosen getMaster] getName]
+    set slacks_before [register_pin_slacks $registers]
+    set worst_before [block_worst_slacks]
+    $chosen swapMaster [$db findMaster ${stem}_75t_SL]
+    sta::delays_invalid
+    set slacks_after [register_pin_slacks $registers]
+    set worst_after [block_worst_slacks]
+    set kept 1
+    foreach old $slacks_before new $slacks_after {
+      if {$new < 0 && $new < $old} {
+        set kept 0
+      }
+    }
+    foreach old $worst_before new $worst_after {
+      if {$new < 0 && $new < $old} {
+        set kept 0
+      }
+    }
+    set now [dict get [port_register_deviations [dict create $pin_name 1]] $pin_name]
+    if {$kept && $now < $deviation} {
+      incr port_swaps
+      incr changed
+      puts [format "ECO port skew %s: %.1f ps after the mean, %s swapped to SLVT for %d registers, now %.1f ps" \
+        $pin_name $deviation [$chosen getName] [llength $registers] $now]
+    } else {
+      $chosen swapMaster [$db findMaster $master]
+      sta::delays_invalid
+      dict set rejected [$chosen getName] 1
+      puts [format "ECO port skew %s: %.1f ps after the mean, swapping %s would break a slack, left as it is" \
+        $pin_name $deviation [$chosen getName]]
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+puts "ECO $port_swaps clock cells swapped for port skew"
+report_slacks "port skew swapped"
+
 # Refuse anything but a swap between an LVT cell and its SLVT twin in place
 set swaps 0
 foreach inst [$block getInsts] {

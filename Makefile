@@ -319,13 +319,14 @@ test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile
 # depend on each other run side by side, each into its own log under
 # build/signoff/parts: the tile's sign-off beside the top's build, and the
 # netlist simulations beside the top's sign-off. Thread counts are pinned so
-# that the run repeats: the top builds on 8 threads and routes on 12, and
-# each sign-off run takes the cores that the part beside it leaves.
+# that the run repeats: the top builds on 8 threads and routes on 14, as in
+# run exp-clock3, and each sign-off run takes the cores that the part beside
+# it leaves.
 
 SIGNOFF_LOG := build/signoff/make_signoff.log
 SIGNOFF_PARTS_LOG := build/signoff/parts
 SIGNOFF_TOP_THREADS ?= 8
-SIGNOFF_ROUTE_THREADS ?= 12
+SIGNOFF_ROUTE_THREADS ?= 14
 SIGNOFF_SIDE_CORES ?= 7
 SIGNOFF_SIM_THREADS ?= 4
 

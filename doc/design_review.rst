@@ -82,7 +82,8 @@ First review
        asserted.
      - top bench ``test=reset_dac`` (reset values after a compute reset
        with the engine busy); sign-off gatesim on the routed top (passed,
-       runs top-route-3, top-route-4, make-signoff-2 and make-signoff-5)
+       runs top-route-3, top-route-4, make-signoff-2, make-signoff-5 and
+       exp-clock3)
    * - R9
      - medium
      - A refused access completed in one cycle, and the next transfer's
@@ -95,17 +96,17 @@ First review
        feed point per bump.
      - Split of 0.5% for the tile and 2.5% for the top, feed points as pad
        footprints on M9, and a bump column over the SRAMs.
-     - sign-off ir at both levels (tile 0.21% of its 0.5%, top 1.85% VDD
-       and 1.80% VSS of its 2.5%, with a VDD strap on the core's west edge)
-       and the summed drop, ``make check-ir`` (2.06% VDD, 1.99% VSS of 3%),
-       both passing on runs make-signoff-3 and make-signoff-5
+     - sign-off ir at both levels (tile 0.21% of its 0.5%, top 1.87% VDD
+       and 1.79% VSS of its 2.5%, with a VDD strap on the core's west edge)
+       and the summed drop, ``make check-ir`` (2.08% VDD, 1.98% VSS of 3%),
+       both passing on run exp-clock3 (and on make-signoff-3 and -5)
    * - R11
      - medium
      - The insertion budget had no margin and assumed 180 ps inside the tile.
      - Budget of 25 ps driver, 330 ps to the tile pin and 240 ps in the
        tile, with the H-tree root where columns 0 and 7 are equal.
-     - ``make check-clock`` on the flat layout (557.2 ps to the tiles'
-       registers at SS, late 598.0 ps, run make-signoff-5), and the top clock
+     - ``make check-clock`` on the flat layout (557.6 ps to the tiles'
+       registers at SS, late 598.5 ps, run exp-clock3), and the top clock
        tree run record
    * - R12
      - medium
@@ -127,10 +128,14 @@ First review
        buffers and the other mostly wire.
      - Port registers of both levels within 30 ps of their mean at SS and
        FF, with short branches padded by the trunk's mix.
-     - ``make check-clock`` at SS and FF, which fails on the routed top
-       (37.1 ps at SS and 43.2 ps at FF, run make-signoff-5, listed open;
-       22.8 ps and 31.0 ps on run exp-clock2, which missed setup);
-       sign-off's own port skew limit passes
+     - ``make check-clock`` at SS and FF, which passes on the routed top
+       of run exp-clock3 (22.8 ps at SS, 24.0 ps at FF); sign-off's own
+       port skew passes (40.6 ps at FF of 44.45 ps). The short branches
+       are padded by stacked buffers, not the trunk's mix: the port
+       registers' groups are matched 7 ps later and trimmed instead, and
+       the observation registers come 24.0 ps early at FF. Wired pads were
+       tried at the tree stage only and dropped (Top placement, clock tree
+       and routing, run exp-clock3)
 
 Second review
 -------------

@@ -269,3 +269,13 @@ are given once global and detailed routing have run.
      - 0 routing violations; sign-off drc, lvs and routing pass
      - 437 mm of wire, 28,900 cells
      - ``top_route.rst``, ``roach_tsc/``
+   * - exp-clock3 (top)
+     - roach_tsc
+     - branch exp-clock3 on make-signoff-5's build folder (flow of commit d7cd025): port groups matched 7 ps later, small pads by measured delay with SLVT trims; tree to GDS (detailed route 2,514 s on 14 threads); first sign-off failed port skew at FF (47.5 ps); port skew pass (7 SLVT clock buffers); second sign-off with ``--record``: SIGNOFF PASS; layout checks all pass, the port registers' 30 ps budget among them
+     - +12.3 (extracted)
+     - 0
+     - +25.8 (FF +2.7)
+     - 0
+     - 0 routing violations; sign-off drc, lvs and routing pass
+     - 436 mm of wire, 29,258 cells
+     - ``top_route.rst``, ``roach_tsc/``, ``layout_checks.rst``, ``netlist_sims.rst``

@@ -413,3 +413,35 @@ check-flat-timing  PASS. func FF hold +1.1 ps, setup +230.0 ps; func SS
                    setup +5.9 ps, hold +19.6 ps; shift SS and FF hold
                    +19.6 and +1.1 ps
 =================  ====================================================
+
+Routed layout of run exp-clock3
+-------------------------------
+
+Run exp-clock3 rebuilt the top from its clock tree with the tree and
+threshold-voltage stages of commits 18da01b and d7cd025 (the tile as in
+make-signoff-5). ``make layout-checks``' targets ran on it one by one
+after its second sign-off:
+
+=================  ====================================================
+Check              exp-clock3
+=================  ====================================================
+check-slvt         PASS. Top 786 of 29,258 (2.69%), tile 8.45%, whole
+                   block 33,890 of 421,002 (8.05%)
+check-outline      PASS
+check-banks        PASS
+check-ir           PASS. Summed drop VDD 2.076%, VSS 1.982%
+check-clock        PASS. Insertion 557.6 ps (late 598.5 ps), skew 43.5,
+                   32.0 and 27.3 ps; port registers 22.8 ps (SS) and
+                   24.0 ps (FF) from their mean, 0 of 4,961 over
+check-flat-timing  PASS. func SS setup +12.3 ps, hold +26.4 ps; func FF
+                   setup +217.0 ps, hold +2.7 ps; shift SS and FF hold
+                   +26.4 and +2.7 ps
+=================  ====================================================
+
+At FF the port registers of the top lie from 339.4 to 380.4 ps, their
+mean at 367.1 ps, and the tiles' from 349.7 to 376.5 ps, their mean at
+363.0 ps; the observation registers, behind stacked pads, are the earliest
+(24.0 ps before the common mean). Before the threshold-voltage stage's
+port skew pass, ``check-clock`` on the first sign-off's extraction gave
+22.7 ps (SS) and 24.0 ps (FF), with ``dac_data`` of lanes 0 and 1 the
+latest at 387.3 ps at FF. Flat timing took 223 s a session, two at once.

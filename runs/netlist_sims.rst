@@ -424,3 +424,13 @@ kept), xprop PASS (no control output unknown after reset) and latency PASS
 (12 cycles on every lane). The 1,386 buffers of make-signoff-3's shift hold
 session and the three clock buffers that make-signoff-5 swapped to SLVT
 are in the netlists that were flushed.
+
+Final netlists of run exp-clock3
+--------------------------------
+
+``make sim-checks SIM_THREADS=4`` ran beside the top's second sign-off on
+run exp-clock3's final netlists (415 s): scan-tile PASS (1 chain),
+scan-top PASS (20 chains, scan mode protocol kept), xprop PASS (no control
+output unknown after reset) and latency PASS (12 cycles on every lane).
+The netlists hold the tree stage's new pads and trims and the seven clock
+buffers that the port skew pass swapped to SLVT.

@@ -17,16 +17,16 @@ roach_tsc,bench_latency_cycles,12
 roach_tsc,bench_power_window_end_ns,9377
 roach_tsc,bench_power_window_start_ns,1005
 roach_tsc,bench_samples_per_cycle,16
-roach_tsc,cell_area_um2,3863.92
+roach_tsc,cell_area_um2,3884.56
 roach_tsc,core_area_um2,174242
 roach_tsc,die_area_um2,181961
 roach_tsc,excepted_endpoints,15706
 roach_tsc,exceptions,20
-roach_tsc,hold_slack_ns,0.001131
+roach_tsc,hold_slack_ns,0.002682
 roach_tsc,max_delays_ns,28.934
 roach_tsc,period_ns,0.889
-roach_tsc,power_mw,106.608
-roach_tsc,setup_slack_ns,0.005859
+roach_tsc,power_mw,106.665
+roach_tsc,setup_slack_ns,0.012263
 roach_tsc,synth_cells,16966
 roach_tsc,timed_endpoints,22723
-roach_tsc,wire_length_um,436539
+roach_tsc,wire_length_um,435606

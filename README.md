@@ -10,7 +10,7 @@ placed sixteen times.
 
 ![Routed tile, from its GDS](runs/farrow_tile/farrow_tile_routed.png)
 
-![Routed top, from its GDS (run make-signoff-5)](runs/roach_tsc/roach_tsc_routed.png)
+![Routed top, from its GDS (run exp-clock3)](runs/roach_tsc/roach_tsc_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
@@ -19,60 +19,68 @@ The specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 Both levels are routed and signed off: `signoff run signoff/farrow_tile.toml`
-and `signoff run signoff/roach_tsc.toml` each give SIGNOFF PASS on run
-make-signoff-5 (the top: 29 checks passed, 5 not applicable). Setup and
-hold in both modes at every corner, clock slew and port skew, IR drop,
-DRC, LVS and routing pass at the top. The project's own layout checks pass
-flat timing of the whole hierarchy, the SLVT share, outlines, bank slices,
-the summed IR drop, insertion delay and skew, and fail one budget of the
-specification: the port registers of both levels lie up to 37.1 ps (SS)
-and 43.2 ps (FF) from their mean against 30 ps. That item, and a hold ECO
-stage whose detailed route did not converge, stand in `signoff/pending`
-and in `runs/top_route.rst`.
+gives SIGNOFF PASS on the tile of run make-signoff-5, and `signoff run
+signoff/roach_tsc.toml` on the top of run exp-clock3 (29 checks passed, 5
+not applicable). Setup and hold in both modes at every corner, clock slew
+and port skew, IR drop, DRC, LVS and routing pass at the top. The
+project's own layout checks all pass on run exp-clock3: flat timing of the
+whole hierarchy, the SLVT share, outlines, bank slices, the summed IR
+drop, insertion delay and skew, and the port registers of both levels,
+within 22.8 ps (SS) and 24.0 ps (FF) of their mean against 30 ps. A hold
+ECO stage whose detailed route did not converge stands in
+`signoff/pending` and in `runs/top_route.rst`.
 
 Weaknesses found by these runs:
 
 - The tiles' registers' late clock arrival at SS, with the 5% late derate,
-  is 598.0 ps against the 595 ps budget; `make check-clock` judges the mean
-  of early and late arrival (557.2 ps).
-- The worst hold slack is +1.1 ps at FF, on a scan link into `cfg_data[3]`
-  whose clock comes 94 ps after its launch's; the threshold-voltage stage
-  had no LVT buffer left below its gate to swap.
-- The flow's own reports, with both corners in one session, read hold on
-  the sample inputs at FF up to 4.2 ps worse than sign-off's sessions of
-  one corner each, which meet them.
+  is 598.5 ps against the 595 ps budget; `make check-clock` judges the mean
+  of early and late arrival (557.6 ps).
+- The worst hold slack is +2.7 ps at FF, on a scan link from `memory[4]`'s
+  read register into `capture.observation_data[57]`.
+- Sign-off's port skew at FF is 40.6 ps against 44.45 ps: it counts from
+  the mean arrival of all the top's registers, most of which hang on
+  stacked pad buffers and come 27.6 ps before the port registers' own
+  mean at FF.
+  The threshold-voltage stage swapped seven clock buffers to SLVT to bring
+  `dac_data` of lanes 0 and 1 under 44.45 ps (47.5 ps before).
+- The flow's own reports read hold on the sample inputs at FF 8.0 ps
+  below zero, one corner or two: the flow's reference register for the
+  port budgets lies 41 ps before sign-off's mean at FF. Sign-off and flat
+  timing meet those paths; the cause is not found.
 - The VDD strap on the core's west edge overhangs the core by 0.8 um, and
   no bump feeds it directly.
 
 `make signoff` from an empty build folder took 7,540 s (2 h 6 min) on 15
 cores, on commit d0f9024 (run make-signoff-1). The commits after it change
 the top's grid, clock tree stage and threshold-voltage stage, and were run
-with that build folder: make-signoff-3 from the top's grid (6,500 s) and
-make-signoff-5 from the threshold-voltage stage (2,478 s).
+with that build folder: make-signoff-3 from the top's grid (6,500 s),
+make-signoff-5 from the threshold-voltage stage (2,478 s), and run
+exp-clock3 from the top's clock tree (about 55 minutes to GDS, with
+detailed routing on 14 threads, then the sign-off and checks).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Samples per cycle | 16 | 16 | top bench `test=workload` |
 | Latency, every lane | at most 17, equal | 12 on every lane (RTL, and the final routed netlist) | top bench, `make check-latency` |
 | Correlation pass | 1,024 cycles | 1,024 | top bench `test=workload` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (runs make-signoff-1 to -5; 26 checks passed in make-signoff-5, where record only wrote its figures) | `make tile-signoff` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (runs make-signoff-1 to -5; 26 checks passed in make-signoff-5, where record only wrote its figures; run exp-clock3 kept this tile) | `make tile-signoff` |
 | Tile setup and hold | 0 or more | +4.0 ps (SS), +8.6 ps (FF hold) | `make tile-signoff` |
 | Tile DRC, LVS | clean | 0 violations, LVS clean | `make tile-signoff` |
 | Tile IR drop | 0.5% share of 3% | 0.21% | `make tile-signoff` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (run make-signoff-5): 29 checks passed | `make top-signoff` |
-| Top setup and hold | 0 or more | setup func +5.9 ps (SS), +194.6 ps (TT), +252.0 ps (FF); hold +19.6 (SS), +10.8 (TT), +1.1 ps (FF) in func and shift; flat timing of the whole hierarchy passes (hold +1.1 ps at FF) | `make top-signoff`, `make check-flat-timing` |
-| Top DRC, LVS | clean | 0 DRC markers beyond the stock rules (372 of 1,860 windows; 134,192 stock markers not judged), LVS clean (metal traced to the cells' pins), routing check clean | `make top-signoff` |
-| Summed IR drop | at most 3% per rail | 2.06% (VDD), 1.99% (VSS); the top's share 1.85% and 1.80% of its 2.5% | `make check-ir` |
-| Port registers' clock | within 30 ps of their mean | up to 37.1 ps (SS) and 43.2 ps (FF): the capture unit's observation registers late at SS, dac_data of lanes 0 and 1 early at FF (listed open); sign-off's own limit (44.45 ps) passes at 33.2 ps | `make check-clock` |
-| Insertion delay at SS | at most 595 ps | 557.2 ps to the tiles' registers, the mean of early and late arrival; the late arrival, with the 5% late derate, is 598.0 ps | `make check-clock` |
-| Skew over all tiles' registers | at most 100 ps | 42.3 ps (SS), 31.2 ps (TT), 26.7 ps (FF), routed and extracted | `make check-clock` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (run exp-clock3): 29 checks passed | `make top-signoff` |
+| Top setup and hold | 0 or more | setup func +12.3 ps (SS), +171.8 ps (TT), +242.8 ps (FF), shift +7.08 ns (SS); hold +25.8 (SS), +16.5 (TT), +2.7 ps (FF) in func and shift; flat timing of the whole hierarchy passes (hold +2.7 ps at FF) | `make top-signoff`, `make check-flat-timing` |
+| Top DRC, LVS | clean | 0 DRC markers beyond the stock rules (372 of 1,860 windows; 133,636 stock markers not judged), LVS clean (metal traced to the cells' pins: 0 shorts, 0 of 30,320 nets open), routing check clean | `make top-signoff` |
+| Summed IR drop | at most 3% per rail | 2.08% (VDD), 1.98% (VSS); the top's share 1.87% and 1.79% of its 2.5% | `make check-ir` |
+| Port registers' clock | within 30 ps of their mean | 22.8 ps (SS), 24.0 ps (FF), 0 of 4,961 over; sign-off's own port skew (44.45 ps, from the mean of all the top's registers) 18.6 ps (SS), 27.2 ps (TT), 40.6 ps (FF) | `make check-clock`, `make top-signoff` |
+| Insertion delay at SS | at most 595 ps | 557.6 ps to the tiles' registers, the mean of early and late arrival; the late arrival, with the 5% late derate, is 598.5 ps | `make check-clock` |
+| Skew over all tiles' registers | at most 100 ps | 43.5 ps (SS), 32.0 ps (TT), 27.3 ps (FF), routed and extracted | `make check-clock` |
 | Scan shift | every chain | 20 chains at the top and 1 in the tile, 0 errors, final netlists | `make check-scan-top` |
 | Tile starting utilization | 58% | 58% at floorplan | `make tile-floorplan` |
 | Top starting utilization | 52% | 52.3% at floorplan, core 588.8 x 295.9 um | `make top-floorplan` |
 | Slice displacement | at most 1.5 um per bank | 0.0 um (bank flops placed FIRM) | `make tile-slices` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.5% | `signoff run --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 90% and 95% | `signoff run --only mutants` |
-| SLVT share | at most 35% | tile 8.45%, top 2.34%, whole block 8.03% of 420,644 cells, routed | `make check-slvt` |
+| SLVT share | at most 35% | tile 8.45%, top 2.69%, whole block 8.05% of 421,002 cells, routed | `make check-slvt` |
 
 Figures come from the runs recorded in `runs/`. RTL freeze is declared:
 from here on an RTL change needs a reason from a report, a review or a
@@ -116,7 +124,7 @@ unconnected supplies), the tile's floorplan and scan check, and
 
 `make signoff` runs its parts in this order, each into its own log under
 `build/signoff/parts/`: the tile to its views; then the tile's sign-off
-(7 cores) beside the top's build (8 threads, detailed routing on 12); then
+(7 cores) beside the top's build (8 threads, detailed routing on 14); then
 the netlist simulations (4 threads) beside the top's sign-off (the other
 cores); then the layout checks. Every part runs even when an earlier one
 fails, the failed parts are listed in `build/signoff/parts/failed`, and the
@@ -128,8 +136,9 @@ records are in `runs/`. The sign-off command is `signoff`; pass
 `SIGNOFF_RECORD=--record` to `make tile-signoff` or `make top-signoff`
 after a change that moves the recorded figures, and commit
 `runs/signoff.csv`. The top's final stage starts from the threshold-voltage
-stage's database, which swaps cells between LVT and SLVT in place for setup
-and, on a failing register's clock path, for hold. The hold ECO stage
+stage's database, which swaps cells between LVT and SLVT in place for setup,
+on a failing register's clock path for hold, and on a late port register's
+clock path for sign-off's port skew. The hold ECO stage
 (`make top-eco`, buffers and incremental routing) is out of the chain: its
 detailed route did not converge on the routed top (run make-signoff-4).
 With `TOP_FINAL_SOURCE=6_eco` (or `6_route`) in its environment,

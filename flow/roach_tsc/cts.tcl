@@ -354,9 +354,9 @@ foreach iterm $gate_pins {
 
 # Delay the taps first, then single gates and SRAMs
 # Each tap's gate net is delayed by what its earliest gate group lacks, so
-# that the gates share most of their delay. Buffer counts are rounded down,
-# so each group approaches the target from below, first in strong buffers
-# and then in small ones.
+# that the gates share most of their delay. Strong pads approach the target
+# from below, small pads then go one a round, and groups that overshoot are
+# trimmed by SLVT swaps.
 #
 # The target lies top_register_lag after the tiles' registers at SS. Routed
 # wires are faster than the tree's estimates, and the top's registers, whose
@@ -367,6 +367,7 @@ foreach iterm $gate_pins {
 # SS and at FF; that left the capture unit's observation registers 37 ps
 # after the port registers' mean at SS, and did not mend the FF spread,
 # which came from the output gate's estimate.
+
 # Find the groups of the top's port registers
 # The registers behind sample_data, sample_valid, obs_data and obs_valid,
 # and those that drive dac_data, hold the port budget with the tiles' port
@@ -457,9 +458,10 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
       set cell $fine_pad_cell
     }
     # Strong pads are rounded down. Small pads go one a round, to a group
-    # that lacks over half a small pad's delay as measured in the rounds
-    # before: rounded down, as the strong ones, they left groups anywhere up
-    # to 14 ps below the target, and in run exp-clock2 the two groups of the
+    # that lacks over fine_pad_threshold of a small pad's delay as measured
+    # in the rounds before, and the trim below takes back what overshoots:
+    # rounded down, as the strong ones, they left groups anywhere up to a
+    # pad below the target, and in run exp-clock2 the two groups of the
     # observation registers, 21 ps apart in this stage's estimates, came out
     # of routing 19 ps apart.
     if {$round <= $coarse_pad_rounds} {

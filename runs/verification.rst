@@ -201,6 +201,8 @@ routing the top on 10 threads. The handshake proof (``make -C tests/cdc prove``,
 ``.ci/run`` with an empty ``HOME`` in 853 s (14 minutes), every step
 passing, on an otherwise idle machine. On commit 7ce90fa, which holds the
 records of run make-signoff-5, a clean clone ran it the same way in 877 s,
+every step passing, on an idle machine. On commit c863a4b, which holds the
+records of run exp-clock3, a clean clone ran it the same way in 811 s,
 every step passing, on an idle machine.
 
 RTL freeze

@@ -44,9 +44,13 @@ Weaknesses found by these runs:
   The threshold-voltage stage swapped seven clock buffers to SLVT to bring
   `dac_data` of lanes 0 and 1 under 44.45 ps (47.5 ps before).
 - The flow's own reports read hold on the sample inputs at FF 8.0 ps
-  below zero, one corner or two: the flow's reference register for the
-  port budgets lies 41 ps before sign-off's mean at FF. Sign-off and flat
-  timing meet those paths; the cause is not found.
+  below zero: its sessions read the SDC before the parasitics, so the
+  port budgets' reference register is chosen on arrivals without wire
+  delay, and at FF it lies 41 ps before sign-off's mean. With the final
+  parasitics read first, a session at FF finds no endpoint within 2 ps of
+  hold, as sign-off and flat timing do. The tree stage's hold repair
+  therefore buffers the sample inputs more than sign-off needs; the flow
+  is not yet changed.
 - The VDD strap on the core's west edge overhangs the core by 0.8 um, and
   no bump feeds it directly.
 

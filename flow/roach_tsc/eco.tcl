@@ -25,11 +25,11 @@ foreach corner {SS FF} {
 }
 
 # Hold misses between registers, in one mode
-# Paths from the ports are left out: their budgets follow the mean arrival
-# at the port registers, which this session takes with both corners loaded
-# and sign-off takes one corner at a time. In run make-signoff-3 this
-# session read sample_data[57] to its register at -4.2 ps at FF, which
-# sign-off met. Shift mode leaves test_mode free, as the shift hold session
+# Paths from the ports are left out: their budgets follow the mean clock
+# arrival, and this session reads the SDC before the parasitics, so its
+# reference register is chosen on arrivals without wire delay (run
+# exp-clock3). In run make-signoff-3 this session read sample_data[57] to
+# its register at -4.2 ps at FF, which sign-off met. Shift mode leaves test_mode free, as the shift hold session
 # does, so that gated registers are timed.
 proc hold_misses {mode margin} {
   read_sdc constraints/roach_tsc.$mode.sdc

@@ -118,10 +118,11 @@ report_slacks swapped
 # needs no routing. The swap
 # stays only if every pin of those registers then keeps its setup and hold
 # slack at or above zero (or above its slack before, if that was below).
-# Paths from the ports are left out: their budgets follow the port
-# registers' mean arrival, which this session, with both corners loaded,
-# takes otherwise than sign-off (run make-signoff-3 read sample_data[57] at
-# -4.2 ps at FF here, and sign-off met it). In run make-signoff-3 one scan
+# Paths from the ports are left out: their budgets follow the mean clock
+# arrival, and this session reads the SDC before the parasitics, so its
+# reference register is chosen on arrivals without wire delay (run
+# exp-clock3; run make-signoff-3 read sample_data[57] at -4.2 ps at FF
+# here, and sign-off met it). In run make-signoff-3 one scan
 # link missed hold by 0.9 ps at FF, from tile_driver_cfg_data_2__142 into
 # cfg_data[3], whose clock comes from a north tap 94 ps after the launch's.
 proc all_fanout_registers {driver} {

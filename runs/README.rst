@@ -279,3 +279,13 @@ are given once global and detailed routing have run.
      - 0 routing violations; sign-off drc, lvs and routing pass
      - 436 mm of wire, 29,258 cells
      - ``top_route.rst``, ``roach_tsc/``, ``layout_checks.rst``, ``netlist_sims.rst``
+   * - make-signoff-6
+     - both
+     - ``make signoff`` on a clean clone of commit c863a4b with an empty build folder: both levels built, signed off and checked; 7,225 s in all, every part passing; the top's final DEF equal to run exp-clock3's, sign-off's record check passing at both levels
+     - +12.3 (top, extracted), +4.0 (tile)
+     - 0
+     - +25.8 (FF +2.7), tile +30.7 (FF +8.6)
+     - 0
+     - 0 routing violations; sign-off drc, lvs and routing pass
+     - as exp-clock3 and make-signoff-5
+     - ``top_route.rst``

@@ -54,13 +54,11 @@ Weaknesses found by these runs:
 - The VDD strap on the core's west edge overhangs the core by 0.8 um, and
   no bump feeds it directly.
 
-`make signoff` from an empty build folder took 7,540 s (2 h 6 min) on 15
-cores, on commit d0f9024 (run make-signoff-1). The commits after it change
-the top's grid, clock tree stage and threshold-voltage stage, and were run
-with that build folder: make-signoff-3 from the top's grid (6,500 s),
-make-signoff-5 from the threshold-voltage stage (2,478 s), and run
-exp-clock3 from the top's clock tree (about 55 minutes to GDS, with
-detailed routing on 14 threads, then the sign-off and checks).
+`make signoff` on a clean clone of commit c863a4b, from an empty build
+folder, took 7,225 s (2 h 0 min) on 15 cores, every part passing (run
+make-signoff-6): it rebuilt the top of run exp-clock3 byte for byte and
+the tile of make-signoff-5, and sign-off's record check passed at both
+levels. The commits after c863a4b change comments and records only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|

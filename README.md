@@ -20,8 +20,9 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 Both levels are routed and signed off: `signoff run signoff/farrow_tile.toml`
 gives SIGNOFF PASS on the tile of run make-signoff-5, and `signoff run
-signoff/roach_tsc.toml` on the top of run exp-clock3 (29 checks passed, 5
-not applicable). Setup and hold in both modes at every corner, clock slew
+signoff/roach_tsc.toml` on the top of run exp-clock3 (29 checks passed),
+and both again on run make-signoff-6, which rebuilt them from an empty
+build folder. Setup and hold in both modes at every corner, clock slew
 and port skew, IR drop, DRC, LVS and routing pass at the top. The
 project's own layout checks all pass on run exp-clock3: flat timing of the
 whole hierarchy, the SLVT share, outlines, bank slices, the summed IR
@@ -40,9 +41,9 @@ Weaknesses found by these runs:
 - Sign-off's port skew at FF is 40.6 ps against 44.45 ps: it counts from
   the mean arrival of all the top's registers, most of which hang on
   stacked pad buffers and come 27.6 ps before the port registers' own
-  mean at FF.
-  The threshold-voltage stage swapped seven clock buffers to SLVT to bring
-  `dac_data` of lanes 0 and 1 under 44.45 ps (47.5 ps before).
+  mean at FF. The threshold-voltage stage swapped seven clock buffers to
+  SLVT to bring `dac_data` of lanes 0 and 1 under 44.45 ps (47.5 ps
+  before).
 - The flow's own reports read hold on the sample inputs at FF 8.0 ps
   below zero: its sessions read the SDC before the parasitics, so the
   port budgets' reference register is chosen on arrivals without wire

@@ -62,3 +62,7 @@ max = 17
 [[goal]]
 figure = "bench_correlation_cycles"
 max = 1024
+
+[[goal]]
+figure = "die_area_um2"
+max = 182000

@@ -38,7 +38,8 @@
       "+test=swap",
       "+test=config",
       "+test=reset",
-      "+test=run"
+      "+test=run",
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",

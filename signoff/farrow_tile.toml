@@ -26,3 +26,7 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
+
+[power]
+workload = "test=workload"
+from_ns = 50.0

@@ -14,6 +14,7 @@ OUTPUT_FOLDER = ROOT / "tests" / "cases" / "tile"
 HEADER_TAG = 0x54494C45
 MAX_TAPS = 5
 MAX_CYCLES = 8000
+WORKLOAD_CYCLES = 2000
 
 
 class Stimulus:
@@ -432,7 +433,30 @@ def case_run(taps):
     return stimulus
 
 
-CASES = [case_latency, case_random, case_ties, case_saturate, case_swap, case_config, case_reset, case_run]
+def case_workload(taps):
+    stimulus = Stimulus("workload", taps, 9)
+    nominal = model.nominal_coefficients(taps)
+    stimulus.note("reset, then the nominal set perturbed by up to 48 with a nonzero delay word")
+    stimulus.reset(2)
+    coefficients = [[max(-512, min(511, value + stimulus.random.randint(-48, 48))) for value in row]
+                    for row in nominal]
+    delay = 0
+    while delay == 0:
+        delay = stimulus.random.randint(-512, 511)
+    stimulus.write_set(coefficients, delay)
+    stimulus.cycle(swap=1)
+
+    # Keep configuration clear of the power window, which opens at 50 ns (cycle 56 at 889 ps)
+    assert len(stimulus.lines) < 40
+    stimulus.stream(40 - len(stimulus.lines))
+    stimulus.note("random full-scale samples on every input each cycle with run high")
+    stimulus.stream(WORKLOAD_CYCLES)
+    stimulus.flush()
+    return stimulus
+
+
+CASES = [case_latency, case_random, case_ties, case_saturate, case_swap, case_config, case_reset, case_run,
+         case_workload]
 
 
 def main():

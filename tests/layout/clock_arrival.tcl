@@ -34,8 +34,9 @@ foreach tile $tiles {
 # so the derates of the constraints do not widen the skew.
 puts "CLOCK measuring arrivals at $corner"
 set table [open $out/clock_$corner.tsv w]
-puts $table "pin\tclock\towner\tearly_ps\tlate_ps\tport"
+puts $table "pin\tclock\towner\tearly_ps\tlate_ps\tunderated_early_ps\tunderated_late_ps\tport"
 set arrivals [dict create]
+set measured {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -49,9 +50,20 @@ foreach clock [all_clocks] {
       exit 1
     }
     dict set arrivals [get_full_name $pin] [list $clock_name $early $late]
+    lappend measured $pin
   }
 }
 puts "CLOCK [dict size $arrivals] flop clock pins"
+
+# Measure them again without the OCV derates
+# The insertion budget is judged on the arrival that the tree delivers, and
+# the derates stay in force for the skew and port register figures above.
+unset_timing_derate
+set underated [dict create]
+foreach pin $measured {
+  dict set underated [get_full_name $pin] [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+puts "CLOCK measured [dict size $underated] arrivals without derates"
 
 # Find the port registers of the top
 # Scan, mode, reset and clock ports are left out: the scan ports are timed
@@ -112,8 +124,9 @@ puts "CLOCK [dict size $port_registers] port registers of both levels"
 # Write the table
 dict for {pin entry} $arrivals {
   lassign $entry clock_name early late
-  puts $table [format "%s\t%s\t%s\t%.2f\t%.2f\t%d" $pin $clock_name [owner $pin] $early $late \
-    [dict exists $port_registers $pin]]
+  lassign [dict get $underated $pin] underated_early underated_late
+  puts $table [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%d" $pin $clock_name [owner $pin] $early $late \
+    $underated_early $underated_late [dict exists $port_registers $pin]]
 }
 close $table
 set missing 0

@@ -34,6 +34,7 @@ def load(corner):
         return None
     for row in rows:
         row["latency"] = (float(row["early_ps"]) + float(row["late_ps"])) / 2
+        row["underated"] = float(row["underated_late_ps"])
 
     # Hold the session to complete parasitics and port registers
     with open(f"{args.folder}/clock_{corner}.info") as source:
@@ -47,23 +48,38 @@ def load(corner):
 
 def offenders(rows, key, reverse=True):
     for row in sorted(rows, key=key, reverse=reverse)[:args.offenders]:
-        print(f"CLOCK   {row['latency']:8.1f} ps  late {float(row['late_ps']):8.1f} ps  {row['pin']}")
+        print(f"CLOCK   {row['latency']:8.1f} ps  without derate {row['underated']:8.1f} ps  "
+              f"late {float(row['late_ps']):8.1f} ps  {row['pin']}")
 
 
 corners = {corner: load(corner) for corner in ("SS", "TT", "FF")}
 
+# Tile flop arrivals at every corner
+for corner, rows in corners.items():
+    if rows is None:
+        continue
+    tile_rows = [row for row in rows if row["clock"] == CLOCK and row["owner"] != "top"]
+    for label, key in (("without derate", "underated_late_ps"), ("late with derate", "late_ps"),
+                       ("early with derate", "early_ps")):
+        values = [float(row[key]) for row in tile_rows]
+        if values:
+            print(f"CLOCK   {corner} tile flops {label}: earliest {min(values):.1f}, mean {statistics.mean(values):.1f}, "
+                  f"latest {max(values):.1f} ps")
+
 # Insertion delay into the tiles at SS
+# The budget holds the latest tile flop's arrival as the tree delivers it,
+# without OCV derate, since the DAC retiming stage is balanced against it.
 rows = corners["SS"]
 if rows is not None:
     tile_rows = [row for row in rows if row["clock"] == CLOCK and row["owner"] != "top"]
     check(len(tile_rows) > 0, f"SS: {len(tile_rows)} tile flops on {CLOCK}")
     if tile_rows:
-        worst = max(tile_rows, key=lambda row: row["latency"])
-        check(worst["latency"] <= args.insertion_ps,
-              f"SS: insertion delay {worst['latency']:.1f} ps (late {float(worst['late_ps']):.1f} ps), "
-              f"at most {args.insertion_ps:.0f} ps, at {worst['pin']}")
+        worst = max(tile_rows, key=lambda row: row["underated"])
+        check(worst["underated"] <= args.insertion_ps,
+              f"SS: insertion delay {worst['underated']:.1f} ps without derate (late with derate "
+              f"{float(worst['late_ps']):.1f} ps), at most {args.insertion_ps:.0f} ps, at {worst['pin']}")
         print("CLOCK latest tile flops at SS")
-        offenders(tile_rows, lambda row: row["latency"])
+        offenders(tile_rows, lambda row: row["underated"])
 
 # Skew over all tiles' flops at every corner
 for corner, rows in corners.items():

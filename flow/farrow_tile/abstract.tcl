@@ -18,9 +18,9 @@ read_corners $corner
 # write_timing_model would add the driving cell's delay into every arc.
 set ::timing_model_view 1
 if {$stage eq "6_final"} {
+  read_spef $build/6_final.spef
   set ::clock_tree_built 1
   read_sdc $func_sdc
-  read_spef $build/6_final.spef
 } else {
   read_sdc $func_sdc
   set_layer_parasitics

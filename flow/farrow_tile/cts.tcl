@@ -40,13 +40,14 @@ detailed_placement
 check_placement -verbose
 
 # Source the constraints again against the built tree
-# The port budgets count from the mean register arrival, which exists only
-# once the tree is built.
+# The port budgets count from the register nearest the mean arrival, which
+# exists only once the tree is built and is chosen as the SDC is read, so
+# the parasitics are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
 # Repair slew and load, then setup, then hold at both corners
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin -allow_setup_violations

@@ -8,8 +8,6 @@ set reports $build/reports
 
 read_db $build/6_eco.odb
 read_corners {SS FF}
-set ::clock_tree_built 1
-read_sdc $func_sdc
 
 # Check antennas on the routed wires
 check_antennas -report_file $reports/6_route_antenna.rpt
@@ -24,7 +22,6 @@ check_placement -verbose
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
-write_sdc $build/6_final.sdc
 
 # Extract the routed wires
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
@@ -34,6 +31,13 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build/6_final.spef
 }
 stage_done extraction $start
+
+# Source the constraints on the extracted wires
+# The port budgets' reference register is chosen as the SDC is read, so the
+# parasitics come first.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+write_sdc $build/6_final.sdc
 
 # Report
 set report_stage 6_final

@@ -8,8 +8,6 @@ file mkdir $reports
 
 read_db $build/6_cts.odb
 read_corners {SS FF}
-set ::clock_tree_built 1
-read_sdc $func_sdc
 apply_dont_use
 set_layer_parasitics
 
@@ -18,8 +16,14 @@ set_global_routing_layer_adjustment M2-M5 $route_layer_adjustment
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_route_congestion.rpt -verbose
 stage_done global_route $start
 
-# Repair what the global routes show
+# Source the constraints on the global routes
+# The port budgets' reference register is chosen as the SDC is read, so the
+# parasitics come first.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# Repair what the global routes show
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin -allow_setup_violations

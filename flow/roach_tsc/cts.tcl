@@ -544,12 +544,14 @@ stage_done clock_match $start
 write_db $build/6_cts_trees.odb
 
 # Source the constraints again against the built trees
+# The port budgets' reference register is chosen as the SDC is read, so the
+# parasitics are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/roach_tsc.func.sdc
 set_tile_hold_uncertainty $tile_hold_uncertainty
 
 # Repair slew and load, then setup, then hold at both corners
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin $cts_hold_margin -allow_setup_violations

@@ -12,6 +12,19 @@ set start [clock seconds]
 
 read_db $build/6_cts_func.odb
 apply_placement_padding
+
+# Estimate the parasitics before the port budgets are set
+# The SDC picks the budgets' reference register as it is read, so it is
+# read once with ideal clocks, which marks the clock nets for the estimate,
+# and again against the built tree. Run make-signoff-6 read it the other
+# way round and chose a register 41 ps before the mean at FF.
+read_sdc constraints/roach_tsc.shift.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal ${top_min_routing_layer}-${top_max_routing_layer} -clock $clock_routing_layers
+apply_dont_use
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/roach_tsc.shift.sdc
 # OpenSTA passes no clock edge through a clock gate whose test enable is
@@ -22,12 +35,6 @@ read_sdc constraints/roach_tsc.shift.sdc
 # the shift paths.
 unset_case_analysis [get_ports test_mode]
 set_tile_hold_uncertainty $tile_hold_uncertainty
-source $platform_dir/setRC.tcl
-set_wire_rc -signal -layers {M4 M5 M6 M7}
-set_wire_rc -clock -layer $clock_estimate_layer
-set_routing_layers -signal ${top_min_routing_layer}-${top_max_routing_layer} -clock $clock_routing_layers
-apply_dont_use
-estimate_parasitics -placement
 
 proc shift_hold_line {label} {
   foreach corner {SS FF} {

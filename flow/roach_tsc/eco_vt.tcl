@@ -12,8 +12,6 @@ set start [clock seconds]
 set reports $build/reports
 
 read_db $build/6_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/roach_tsc.func.sdc
 source $platform_dir/setRC.tcl
 apply_dont_use
 set block [ord::get_db_block]
@@ -26,6 +24,12 @@ set block [ord::get_db_block]
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_route.spef
 }
+
+# Source the constraints on the extracted wires
+# The port budgets' reference register is chosen as the SDC is read, so the
+# parasitics come first, as in sign-off.
+set ::clock_tree_built 1
+read_sdc constraints/roach_tsc.func.sdc
 proc report_slacks {label} {
   foreach corner {SS FF} {
     puts [format "TIMING %s %s setup WNS %.1f TNS %.1f hold WNS %.1f ps" $label $corner \
@@ -118,11 +122,8 @@ report_slacks swapped
 # needs no routing. The swap
 # stays only if every pin of those registers then keeps its setup and hold
 # slack at or above zero (or above its slack before, if that was below).
-# Paths from the ports are left out: their budgets follow the mean clock
-# arrival, and this session reads the SDC before the parasitics, so its
-# reference register is chosen on arrivals without wire delay (run
-# exp-clock3; run make-signoff-3 read sample_data[57] at -4.2 ps at FF
-# here, and sign-off met it). In run make-signoff-3 one scan
+# Paths from the ports are left out: a swap there moves a port register
+# away from the mean arrival, which the port skew pass below holds. In run make-signoff-3 one scan
 # link missed hold by 0.9 ps at FF, from tile_driver_cfg_data_2__142 into
 # cfg_data[3], whose clock comes from a north tap 94 ps after the launch's.
 proc all_fanout_registers {driver} {

@@ -7,10 +7,16 @@ set reports $build/reports
 
 read_db $build/6_cts.odb
 apply_placement_padding
-set ::clock_tree_built 1
-read_sdc constraints/roach_tsc.func.sdc
 source $platform_dir/setRC.tcl
 apply_dont_use
+
+# Estimate the parasitics before the port budgets are set
+# The SDC picks the budgets' reference register as it is read: once with
+# ideal clocks, which marks the clock nets, and again against the tree.
+read_sdc constraints/roach_tsc.func.sdc
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/roach_tsc.func.sdc
 
 # Route globally
 # Signals use M2 to M7 and cross the tiles on M6 and M7, whose lower layers
@@ -21,7 +27,6 @@ set_global_routing_layer_adjustment ${top_min_routing_layer}-${top_max_routing_l
 # and read 0.3 to 0.7 ns slower than placement estimates. The router keeps
 # the worst tenth of the nets by slack, timed on placement estimates, on the
 # upper layers.
-estimate_parasitics -placement
 global_route -resistance_aware -critical_nets_percentage 10 \
   -congestion_iterations 100 -congestion_report_file $reports/6_grt_congestion.rpt -verbose
 stage_done global_route $start

@@ -3,19 +3,25 @@
 source flow/roach_tsc/setup.tcl
 set stage [env_or TOP_STAGE 5_place]
 read_db $build/$stage.odb
-if {$stage ne "5_place"} {
-  set ::clock_tree_built 1
-}
-read_sdc constraints/roach_tsc.func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layers {M4 M5 M6 M7}
 set_wire_rc -clock -layer M5
+
+# Read or estimate the parasitics, then source the constraints
+# The port budgets' reference register is chosen as the SDC is read, so the
+# parasitics come first. An estimate needs the clock nets marked, so the
+# SDC is then read once with ideal clocks before it.
 if {[file exists $build/$stage.spef]} {
   foreach corner {SS FF} {
     read_spef -corner $corner $build/$stage.spef
   }
 } else {
+  read_sdc constraints/roach_tsc.func.sdc
   estimate_parasitics -placement
+}
+if {$stage ne "5_place"} {
+  set ::clock_tree_built 1
+  read_sdc constraints/roach_tsc.func.sdc
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -38,9 +38,18 @@ set strap_spacing [expr {$strap_pitch / 2.0 - $strap_width}]
 set first_vdd [expr {$channel_centre - $strap_pitch / 4.0 - $strap_width / 2.0}]
 set strap_offset [expr {fmod($first_vdd - $core_left, $strap_pitch)}]
 puts [format "PDN M9 straps %.2f um wide, pitch %.3f um, offset %.3f um" $strap_width $strap_pitch $strap_offset]
-# The M8 straps over the tiles keep six pairs to a column.
-set m8_pitch [expr {$column_pitch / 6.0}]
+# Lay the M8 straps over the tiles at the M9 straps' pitch
+# Sign-off's IR analysis feeds each tile's current into the middle of each
+# of its M5 supply straps. With six pairs to a column (10.5 um apart) that
+# point lay 2.2 um (VDD) and 3.1 um (VSS) along the 0.12 um M5 strap from
+# the nearest stack, and with the tile's sustained workload (11.8 mW) the
+# top's drop read 3.42%, all of it at the tiles. Twelve pairs, offset so
+# that a VSS and a VDD strap lie 1.3 um either side of the tiles' middle
+# row, brought it to 2.27% on the same grid (run exp-ir-grid).
+set m8_pitch [expr {$column_pitch / 12.0}]
 set m8_spacing [expr {$m8_pitch / 2.0 - $strap_width}]
+set m8_offset 1.872
+set m8_middle_limit 1.4
 
 # Build the M9 straps over the core with M1 and M2 rails under the rows
 # The M9 straps are the top's supply pins until the bumps are added.
@@ -74,7 +83,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 # keep the stacks' M6 and M7 shapes within the deck's 640 nm width, which
 # the full 1.6 um arrays broke.
 define_pdn_grid -name tiles -macro -cells farrow_tile -grid_over_boundary
-add_pdn_stripe -grid tiles -layer M8 -width $strap_width -spacing $m8_spacing -pitch $m8_pitch -offset 1.0
+add_pdn_stripe -grid tiles -layer M8 -width $strap_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -83,4 +92,31 @@ define_pdn_grid -name srams -macro -cells $sram_master -grid_over_boundary
 add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch {0.098 0.098} -max_columns 6
 
 pdngen
+
+# Check that both supplies' M8 straps pass near each tile's middle row
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "farrow_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  foreach supply {VDD VSS} {
+    set nearest 1e9
+    foreach wire [[$block findNet $supply] getSWires] {
+      foreach strap [$wire getWires] {
+        if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M8"
+            || [$strap xMax] < [$box xMin] || [$strap xMin] > [$box xMax]} {
+          continue
+        }
+        set nearest [expr {min($nearest, abs(([$strap yMin] + [$strap yMax]) / 2.0 - $middle))}]
+      }
+    }
+    set nearest [expr {$nearest / $dbu}]
+    if {$nearest > $m8_middle_limit} {
+      error [format "PDN %s: nearest %s M8 strap %.3f um from the middle row, more than %.1f um" \
+        [$inst getName] $supply $nearest $m8_middle_limit]
+    }
+    puts [format "PDN %s: %s M8 strap %.3f um from the middle row" [$inst getName] $supply $nearest]
+  }
+}
 write_db $build/4_pdn.odb

@@ -134,39 +134,85 @@ and phase 8 stays at 0, so every checked pass of the old bench hid it. The
 rewritten observations make every
 accumulator odd, and the workload run now fails with the mutant in place.
 
-Four top mutants survive. None of them can be told apart at the ports in a
-way that the specification decides, so each stays listed with its reason.
+Survivors of run make-signoff-6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run make-signoff-6 left four top mutants alive. The reset_dac run now
+catches one of them. The other three can't change any output of the block
+under the SRAM model and the inputs that the specification allows, so they
+are weaknesses of the mutant check, and no test can catch them.
+
+The caught mutant inverts ``state == BUSY`` in the refusal condition of the
+register crossing (cdc_handshake.sv line 193). A compute reset then turns
+an answer that the compute side has already given, but that the slave has
+not yet seen, into ERROR. The specification rules this out. The error
+register of the crossing loads only for a new transfer (Roach-TSC
+specification, Clocks, resets and modes), and a transfer that the compute
+side had already answered ends with OKAY (Roach-TSC interface, Resets).
+
+The reset_dac run sweeps the compute reset over a CAP_N0 transfer in steps
+of two compute cycles. For each trial the bench now works out the latest
+time at which the answer can have left the compute side. The slave acts on
+the answer one ``fab_clk`` edge before an OKAY ends and two edges before an
+ERROR ends, and the acknowledge passes at least two ``fab_clk`` flops on
+the way. An ERROR whose compute reset fell after that time fails the run.
+
+======  ==========================  =============  ===============
+Offset  Reset fall against the      Unchanged RTL  With the mutant
+        answer's latest departure
+======  ==========================  =============  ===============
+18      121 ps before               OKAY           ERROR
+20      1,657 ps after              OKAY           ERROR, fails
+22      3,455 ps after              OKAY           ERROR, fails
+24      5,233 ps after              OKAY           ERROR, fails
+26      7,031 ps after              OKAY           OKAY
+======  ==========================  =============  ===============
+
+With the mutant applied to a copy of the RTL, the reset_dac run ends with
+BENCH FAIL after three errors, and every run passes on the unchanged RTL.
+``signoff run signoff/roach_tsc.toml --only bench,mutants -j 4`` then
+passed both checks in 841 s for the mutants. 28 of the 30 mutants drawn
+over all modules and 19 of the 20 control mutants were caught, where
+make-signoff-6 had 27 and 19. The check adds no simulated time, and the
+eight runs took 20.9 s together in the bench check.
+
+The three remaining survivors are listed below. Each was applied to a copy
+of the RTL, the first two to every instance at once (all eight memories, and
+the stage 1 gate of every tile), and every run still passed.
 
 ========================================  ==============================================
-Survivor                                  Reason
+Survivor                                  Reason it changes no output
 ========================================  ==============================================
-cdc_handshake.sv:193, ``state == BUSY``   With the mutant, an access in progress when
-inverted in the refusal condition         the compute reset arrives is refused one cycle
-                                          later, which is still long before the
-                                          acknowledge reaches fab_clk. It also turns an
-                                          answer already given, but not yet seen by the
-                                          slave, into ERROR when the compute reset
-                                          falls. The interface allows ERROR or OKAY for
-                                          a transfer in flight when ``dac_rst_n``
-                                          falls, so no check can fail. It would be
-                                          caught if the interface stated that an answer
-                                          already given stays.
-capture_memory.sv:39, read-data register  Its readers, the correlator and the memory
-of memory 5 loading on every cycle        window, take the word only in the third cycle
-                                          after their own read, when the register holds
-                                          the same word either way. Between reads
-                                          nothing reads it.
-clock_gate.sv:14, a stage gate of tile    The tile's reset is the compute reset one
-14 not opened by reset                    cycle later, and CTRL.run, which drives the
-                                          tile's run input, is 1 from the first edge of
-                                          the compute reset. The gate is therefore
-                                          open for the whole tile reset anyway.
-cdc_handshake.sv:110, held write data     The compute side copies the write data only
-loading on reads as well                  in the cycle in which it takes a request, and
-                                          the fabric side raises the next request only
-                                          after the last one was answered, so a load for
-                                          a read never meets a write being taken.
+capture_memory.sv:39, read-data register  For a read in cycle t, the register loads the
+of memory 5 loading in every cycle        macro's output at the end of cycle t + 2 with
+                                          or without the mutant, and holds it in cycle
+                                          t + 3. The correlator and the memory window
+                                          take the word only in that cycle of their own
+                                          read. Between those cycles the mutant only
+                                          loads words that no reader takes.
+clock_gate.sv:14, the stage 1 gate of     The tile reset is the compute reset one cycle
+tile 14 not opened by reset               later. CTRL.run drives the tile's run input,
+                                          which is the gate's enable, and is 1 from the
+                                          first edge of the compute reset. At every
+                                          edge of the tile reset the gate is therefore
+                                          open anyway, for any reset length and any
+                                          earlier value of CTRL.run.
+cdc_handshake.sv:110, held write data     The fabric side loads the register at the
+loading in every ``fab_clk`` cycle        ``fab_clk`` edge that raises a request. The
+                                          compute side copies it into the sequencer at
+                                          the third ``dac_clk`` edge after that, at most
+                                          2.7 ns later and so before the next
+                                          ``fab_clk`` edge, or never takes the request.
+                                          The copy is the same with or without the
+                                          mutant, and only the sequencer's copy is
+                                          used after that edge.
 ========================================  ==============================================
+
+The second is masked by the top's reset of CTRL.run, and a tile on its own,
+with run held low through its reset, would show it. The third would show
+only with a ``dac_clk`` far slower than specified together with an
+``ahb_hresetn`` during the write, because otherwise the master holds
+``ahb_hwdata`` through the wait states.
 
 Flow gate
 ---------

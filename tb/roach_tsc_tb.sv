@@ -1824,6 +1824,24 @@ module roach_tsc_tb;
       fail($sformatf("offset %0d: read in flight returned 0x%08h, expected 0x%08h", offset, ahb.result_data[id], known_n0));
     end
 
+    // Check that a compute reset leaves an answer already given. The slave
+    // acts on the answer one fab_clk edge before an OKAY ends and two before
+    // an ERROR ends, and the acknowledge passes at least two fab_clk flops,
+    // so the answer left the compute side two edges before that.
+    if (kind != RESET_AHB && code != ABANDONED) begin
+      longint departure;
+      string order;
+      departure = longint'(ahb.result_done_time[id] * 1000.0 + 0.5) - (code == ERROR ? 4 : 3) * FAB_PERIOD_PS;
+      order = "before";
+      if (last_fall_ps > departure) order = "after";
+      note($sformatf("offset %0d: %s, compute reset fell %0d ps %s the answer left at the latest", offset,
+                     code_name(code), last_fall_ps > departure ? last_fall_ps - departure : departure - last_fall_ps, order));
+      if (code == ERROR && last_fall_ps > departure) begin
+        fail($sformatf("offset %0d: ERROR although the compute reset fell %0d ps after the answer had left", offset,
+                       last_fall_ps - departure));
+      end
+    end
+
     // First access after the reset
     if (kind == RESET_AHB) begin
       ahb.wait_done(follow);

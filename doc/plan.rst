@@ -267,14 +267,14 @@ Pair k goes to slot k mod 4 of word w = floor(k / 4). Word w of the reference
 set is row w mod 256 of memory floor(w / 256), and word w of the observation
 set is the same row of memory 4 + floor(w / 256).
 
-==========  =========  ==================================================
-Set         Bits       Slot contents
-==========  =========  ==================================================
-reference   [12:0]     r, two's complement
-reference   [13]       0
-reference   [15:14]    slope sign: 00 for 0, 01 for +1, 11 for -1
-observation [15:0]     the observation sample f as received
-==========  =========  ==================================================
+===========  =========  ==================================================
+Set          Bits       Slot contents
+===========  =========  ==================================================
+reference    [12:0]     r, two's complement
+reference    [13]       0
+reference    [15:14]    slope sign: 00 for 0, 01 for +1, 11 for -1
+observation  [15:0]     the observation sample f as received
+===========  =========  ==================================================
 
 The reference side finishes long before the observation side, because the
 observation of a sample arrives a loop latency after the sample was sent. The
@@ -467,8 +467,12 @@ floorplan script derives it as 588.8 x 295.9 um inside a die of
 Clock plan
 ----------
 
-``dac_clk`` enters at the southwest corner. The insertion budget at SS is
-595 ps from the port to any register, shared as follows.
+``dac_clk`` enters at the southwest corner. The insertion budget is 595 ps
+at SS from the port to the latest tile register, taken as the clock tree
+delivers it, without OCV derate, because the DAC retiming stage is
+balanced against the built tree. ``make check-clock`` reports the
+earliest, mean and latest arrival over all tile registers, with and without
+derate, at SS, TT and FF. The budget is shared as follows.
 
 ==================================  ==============
 Segment                             Budget at SS

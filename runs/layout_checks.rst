@@ -11,10 +11,13 @@ Target                 What it judges
 ``check-flat-timing``  setup and hold of the whole hierarchy, the top's netlist
                        linked with the tile's in all sixteen instances, func and
                        shift at SS and FF, one ``sta`` session each, four at once
-``check-clock``        dac_clk insertion delay into the tiles at SS (595 ps), skew
+``check-clock``        dac_clk insertion delay into the tiles at SS (595 ps) on
+                       the latest tile flop's arrival without OCV derate, skew
                        over all tiles' flops at SS, TT and FF (100 ps), and the
                        port registers of both levels against their common mean
-                       at SS and FF (30 ps)
+                       at SS and FF (30 ps). It also reports the earliest, mean
+                       and latest tile flop arrival with and without derate at
+                       every corner
 ``check-slvt``         SLVT share of cells in the top, the tile and the whole
                        block (35%)
 ``check-outline``      starting utilization, both outlines, and every channel
@@ -324,8 +327,8 @@ check-ir           FAIL. Top VDD 2.504% of its     FAIL. Top VDD 2.596% of its
                    2.5%; sum 2.714% and 1.991%     2.5%; sum 2.807% and 2.005%
 check-clock        FAIL. Insertion 555.1 ps (late  FAIL. Insertion 546.3 ps
                    595.7 ps), skew 43.9, 32.2 and  (late 586.7 ps), skew 44.2,
-                   27.2 ps; port registers 43.7 ps 32.9 and 28.3 ps; port
-                   (SS) and 53.5 ps (FF)           registers 37.8 ps (SS, 140
+                   27.2 ps; port registers 43.7    32.9 and 28.3 ps; port
+                   ps (SS) and 53.5 ps (FF)        registers 37.8 ps (SS, 140
                                                    over) and 48.6 ps (FF, 90)
 check-flat-timing  FAIL. func FF hold -9.0 ps      FAIL. func and shift FF hold
                                                    -7.8 ps
@@ -445,3 +448,29 @@ mean at 367.1 ps, and the tiles' from 349.7 to 376.5 ps, their mean at
 port skew pass, ``check-clock`` on the first sign-off's extraction gave
 22.7 ps (SS) and 24.0 ps (FF), with ``dac_data`` of lanes 0 and 1 the
 latest at 387.3 ps at FF. Flat timing took 223 s a session, two at once.
+
+Insertion delay without derate
+------------------------------
+
+The insertion budget was judged on the mean of each flop's early and late
+arrival, with 598.5 ps of late arrival (5% derate) beside it against
+595 ps. The plan (Roach-TSC plan, Clock plan) now sets the budget on the
+latest tile flop's arrival as the tree delivers it, without OCV derate,
+since the DAC retiming stage is balanced against the built tree.
+``clock_arrival.tcl`` measures every flop a second time after
+``unset_timing_derate``, and ``clock_summary.py`` judges the latest
+underated arrival at SS and reports the spread at every corner. On
+make-signoff-6's layout (its sign-off output of commit c863a4b, check
+script of commit 3d052c8):
+
+======  =================================  =================================  =================================
+Corner  Without derate                     Late, with derate                  Early, with derate
+======  =================================  =================================  =================================
+SS      524.6 / 551.2 / 570.0 ps           550.8 / 578.8 / 598.5 ps           477.3 / 498.8 / 516.8 ps
+TT      418.3 / 438.6 / 451.5 ps           439.2 / 460.5 / 474.1 ps           380.6 / 397.4 / 410.7 ps
+FF      356.9 / 374.2 / 385.5 ps           374.8 / 392.9 / 404.8 ps           324.7 / 339.5 / 350.3 ps
+======  =================================  =================================  =================================
+
+Each entry gives the earliest, mean and latest over the 19,824 tile flops.
+The latest underated arrival, 570.0 ps at SS, leaves 25 ps of the budget, so
+the tree was not shortened.

@@ -10,13 +10,13 @@ run) and the top bench 8 runs (workload, datapath, ahb, reset_random, loop,
 reset_dac, reset_ahb, reset_both). Every run ends in BENCH PASS. The top's
 workload run gives the figures below.
 
-==========================  ===========  ========
-Figure                      Limit        Measured
-==========================  ===========  ========
-bench_samples_per_cycle     at least 16  16
-bench_latency_cycles        at most 17   12
-bench_correlation_cycles    at most 1024 1024
-==========================  ===========  ========
+==========================  ============  ========
+Figure                      Limit         Measured
+==========================  ============  ========
+bench_samples_per_cycle     at least 16   16
+bench_latency_cycles        at most 17    12
+bench_correlation_cycles    at most 1024  1024
+==========================  ============  ========
 
 The RTL of the top simulates at about 2,000 compute cycles per second in
 Verilator. The loop run needs two captures of 4,096 pairs and cannot be made
@@ -113,11 +113,15 @@ tile      config run walks every     30 of 30                    20 of 20
           address with cfg_write
           low
 top       first bench                24 of 30 (80%, below 85%)   passed
-top       odd first phase, threshold 27 of 30 (90%)              18 of 20 (90%)
-          with bit 4, Horner carry
-          boundaries on every lane
+top       odd first phase,           27 of 30 (90%)              18 of 20 (90%)
+          threshold with bit 4,
+          Horner carry boundaries
+          on every lane
 top       pass over rewritten        27 of 30 (90%)              19 of 20 (95%)
           observations
+top       reset_dac checks that an   28 of 30 (93%)              19 of 20 (95%)
+          answer already given
+          stays
 ========  =========================  ==========================  ==========================
 
 The last top row comes from ``signoff run signoff/roach_tsc.toml --only

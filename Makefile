@@ -318,7 +318,8 @@ test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile
 # misses. The recipe fails at the end if any part failed. Parts that do not
 # depend on each other run side by side, each into its own log under
 # build/signoff/parts: the tile's sign-off beside the top's build, and the
-# netlist simulations beside the top's sign-off. Thread counts are pinned so
+# netlist simulations beside the top's sign-off, then the layout checks and
+# the hand-off views with their check. Thread counts are pinned so
 # that the run repeats: the top builds on 8 threads and routes on 14, as in
 # run exp-clock3, and each sign-off run takes the cores that the part beside
 # it leaves.
@@ -358,6 +359,7 @@ signoff:
 	part top-signoff top-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - $(SIGNOFF_SIM_THREADS) )); \
 	wait $$side; \
 	part layout-checks layout-checks; \
+	part views views check-views; \
 	seconds=$$(( $$(date +%s) - start )); \
 	failed_parts=$$(tr '\n' ' ' < $$failed); \
 	echo "make signoff: $$seconds s, failed: $${failed_parts:-none}" | tee -a $(SIGNOFF_LOG); \

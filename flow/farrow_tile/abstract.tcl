@@ -21,6 +21,12 @@ if {$stage eq "6_final"} {
   read_spef $build/6_final.spef
   set ::clock_tree_built 1
   read_sdc $func_sdc
+
+  # Take the output loads off and read the parasitics again
+  # The reduced parasitics keep the SDC's load once timed, and the model adds
+  # its table's load on top, so sample_out read 4.4 ps late at SS with 3 fF.
+  set_load 0 [all_outputs]
+  read_spef $build/6_final.spef
 } else {
   read_sdc $func_sdc
   set_layer_parasitics

@@ -15,15 +15,18 @@ apply_placement_padding
 
 # Estimate the parasitics before the port budgets are set
 # The SDC picks the budgets' reference register as it is read, so it is
-# read once with ideal clocks, which marks the clock nets for the estimate,
-# and again against the built tree. Run make-signoff-6 read it the other
-# way round and chose a register 41 ps before the mean at FF.
+# read once to define the clocks, and again against the built tree once the
+# wires are estimated. Run make-signoff-6 read it the other way round and
+# chose a register 41 ps before the mean at FF. The clocks are propagated
+# for the estimate, which leaves ideal clock nets without parasitics: a
+# first try gave the dac_data registers no clock wire delay and hold -59 ps.
 read_sdc constraints/roach_tsc.shift.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layers {M4 M5 M6 M7}
 set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal ${top_min_routing_layer}-${top_max_routing_layer} -clock $clock_routing_layers
 apply_dont_use
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/roach_tsc.shift.sdc

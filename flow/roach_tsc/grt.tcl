@@ -11,9 +11,12 @@ source $platform_dir/setRC.tcl
 apply_dont_use
 
 # Estimate the parasitics before the port budgets are set
-# The SDC picks the budgets' reference register as it is read: once with
-# ideal clocks, which marks the clock nets, and again against the tree.
+# The SDC picks the budgets' reference register as it is read: once to
+# define the clocks, and again against the tree once the wires are
+# estimated. The clocks are propagated first, because the estimate leaves
+# ideal clock nets without parasitics.
 read_sdc constraints/roach_tsc.func.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/roach_tsc.func.sdc

@@ -9,14 +9,18 @@ set_wire_rc -clock -layer M5
 
 # Read or estimate the parasitics, then source the constraints
 # The port budgets' reference register is chosen as the SDC is read, so the
-# parasitics come first. An estimate needs the clock nets marked, so the
-# SDC is then read once with ideal clocks before it.
+# parasitics come first. An estimate needs the clocks defined, and
+# propagated once the tree is built, since it leaves ideal clock nets
+# without parasitics, so the SDC is then read once before it.
 if {[file exists $build/$stage.spef]} {
   foreach corner {SS FF} {
     read_spef -corner $corner $build/$stage.spef
   }
 } else {
   read_sdc constraints/roach_tsc.func.sdc
+  if {$stage ne "5_place"} {
+    set_propagated_clock [all_clocks]
+  }
   estimate_parasitics -placement
 }
 if {$stage ne "5_place"} {

@@ -519,7 +519,10 @@ Power plan
 
 The tile has M1 and M2 rails and M5 straps. The top has an M8 and M9 mesh,
 joined by via stacks to the tiles' M5 straps, the SRAMs' M4 pins and the top's
-rails. The static IR drop limit of 3% per rail is shared out as 0.5% in the
+rails. Over the tiles the M8 straps run at the M9 straps' pitch of 5.3 um,
+and a VSS and a VDD strap pass 1.3 um either side of every tile's middle
+row, because the IR analysis feeds a tile's current into the middle of each
+of its M5 straps. The static IR drop limit of 3% per rail is shared out as 0.5% in the
 tile and 2.5% in the top, because the drops add. The top is fed at bumps
 50 um apart on each rail, each given as its pad footprint on the M9 straps.
 Each SRAM counts as 3 mW, so the SRAM columns get a bump column or wider M9

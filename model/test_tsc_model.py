@@ -1,6 +1,9 @@
 # Roach-TSC model tests
 
 import random
+import subprocess
+import sys
+from pathlib import Path
 
 import pytest
 
@@ -386,3 +389,16 @@ def test_centre_tap_reference_on_even_taps():
     for n in range(100, 132):
         y = model.output_sample(samples, n, [nominal] * 16, [0] * 16, taps)
         assert 2 * y == model.reference_value(samples, n - 1)
+
+
+def test_sample_file_through_the_command_line(tmp_path):
+    taps = model.taps_from_package()
+    centre = model.centre_tap(taps)
+    generator = random.Random(11)
+    samples = [generator.randint(-2048, 2047) for _ in range(4 * model.LANES)]
+    source = tmp_path / "samples.txt"
+    source.write_text("".join(f"{value}\n" for value in samples))
+    script = Path(__file__).resolve().parent / "run_samples.py"
+    result = subprocess.run([sys.executable, str(script), str(source)], capture_output=True, text=True, check=True)
+    outputs = [int(line) for line in result.stdout.split()]
+    assert outputs == [samples[n - centre] if n >= centre else 0 for n in range(len(samples))]

@@ -289,3 +289,43 @@ are given once global and detailed routing have run.
      - 0 routing violations; sign-off drc, lvs and routing pass
      - as exp-clock3 and make-signoff-5
      - ``top_route.rst``
+   * - tile-workload-power
+     - both
+     - make-signoff-6's databases: ``signoff run --only bench,power,ir`` on the tile with the sustained workload run (commit 2cdcd4d), and ``--only power,ir`` on the top with each tile at 11.838 mW; the top's ir failed (3.42% VDD, 3.43% VSS against 2.5%)
+     - as make-signoff-6
+     - as make-signoff-6
+     - as make-signoff-6
+     - 0
+     - not run
+     - tile 11.838 mW, top 255.1 mW
+     - ``power.rst``
+   * - exp-ir-grid
+     - roach_tsc
+     - the grid stage alone on make-signoff-6's floorplan with six and with twelve M8 pairs a tile column, and ``analyze_power_grid`` with the tiles' and SRAMs' power on the bumps: 3.41% and 3.42% against 2.27% and 2.12%
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - grid only
+     - ``power.rst``
+   * - make-signoff-7
+     - both
+     - ``make signoff`` on a clean clone of commit 6d36db6 (SDC after the parasitics, new M8 straps): the tile passed sign-off (26 checks); the top's shift hold session read -59.0 ps on ``dac_data`` with ideal clock nets unestimated, and the run was stopped at global routing
+     - tile +3.0
+     - 0
+     - tile +8.4 (FF)
+     - not run
+     - tile 0 routing violations
+     - tile as make-signoff-6
+     - ``top_route.rst``
+   * - make-signoff-8
+     - both
+     - ``make signoff`` with ``--record`` on a clean clone of commit f7cbc74 with an empty build folder: parasitics before the SDC with the clocks propagated for the estimates, twelve M8 pairs over the tiles, the tile's sustained workload, tile views with the loads off, hand-off views; 8,840 s; SIGNOFF PASS at both levels (tile 26 checks, top 28), sims, views and five of six layout checks pass, ``check-clock`` fails on the port registers at SS (38.8 ps against 30)
+     - +5.1 (top, extracted), +3.0 (tile)
+     - 0
+     - +20.3 (FF +4.9), tile +30.3 (FF +8.4)
+     - 0
+     - 0 routing violations; sign-off drc, lvs and routing pass
+     - 436 mm of wire, 29,268 cells
+     - ``top_route.rst``, ``power.rst``, ``layout_checks.rst``

@@ -474,3 +474,57 @@ FF      356.9 / 374.2 / 385.5 ps           374.8 / 392.9 / 404.8 ps           32
 Each entry gives the earliest, mean and latest over the 19,824 tile flops.
 The latest underated arrival, 570.0 ps at SS, leaves 25 ps of the budget, so
 the tree was not shortened.
+
+Run make-signoff-8
+------------------
+
+``make layout-checks`` ran as part of ``make signoff`` on commit f7cbc74:
+
+=================  ====================================================
+Check              make-signoff-8
+=================  ====================================================
+check-slvt         PASS. Top 1,096 of 29,268 (3.74%), tile 8.45%, whole
+                   block 34,200 of 420,916 (8.13%)
+check-outline      PASS
+check-banks        PASS
+check-ir           PASS. Summed drop VDD 2.521%, VSS 2.343%
+check-clock        FAIL. Insertion 562.0 ps without derate (late with
+                   derate 590.1 ps), skew 35.0, 24.2 and 19.1 ps; port
+                   registers 38.8 ps (SS, 63 of 4,961 over) and 14.5 ps
+                   (FF) from their mean
+check-flat-timing  PASS. func SS setup +5.1 ps, hold +9.4 ps; func FF
+                   setup +217.2 ps, hold +7.1 ps; shift SS and FF hold
+                   +23.1 and +7.1 ps
+=================  ====================================================
+
+The tile flops' arrival, earliest, mean and latest:
+
+======  ============================  ============================  ============================
+Corner  Without derate                Late, with derate             Early, with derate
+======  ============================  ============================  ============================
+SS      525.3 / 546.7 / 562.0 ps      551.5 / 574.1 / 590.1 ps      478.1 / 494.7 / 509.5 ps
+TT      418.9 / 434.6 / 444.1 ps      439.9 / 456.3 / 466.3 ps      381.5 / 393.8 / 403.9 ps
+FF      357.8 / 370.5 / 377.9 ps      375.7 / 389.0 / 396.8 ps      325.7 / 336.2 / 343.8 ps
+======  ============================  ============================  ============================
+
+The port registers fail at SS alone, on the observation registers of the
+west band::
+
+    CLOCK   SS dac_clk port registers of the top: 449, 516.4 to 569.5 ps, mean 536.9 ps
+    CLOCK   SS dac_clk port registers of the tiles: 4512, 514.8 to 549.8 ps, mean 530.1 ps
+    CLOCK FAIL: SS: dac_clk port registers of both levels within 38.8 ps of their mean 530.7 ps, at most 30 ps (63 of 4961 over)
+    CLOCK      569.5 ps  without derate    579.2 ps  late    608.2 ps  capture.observation_data[38]$_SDFF_PN0_/CLK
+
+``capture.observation_data`` hangs on the west tap ``west_lower_1_0`` with
+the same fourteen pad buffers as in make-signoff-6, where it arrived at
+559.9 ps at SS without derate. The routed trunk ahead of the tap is slower:
+``clock_trunk_3`` took 60.6 ps where it took 50.1 ps, and
+``clock_west_lower`` 47.6 ps where it took 40.9 ps, so the whole west band
+comes 17.6 ps later, while the tiles, fed by the H-tree, moved less. The
+tree stage matches the groups on placement estimates of the clock wires and
+cannot see this, and the threshold-voltage stage's port skew pass holds
+only sign-off's limit (its worst port register was 26.7 ps after the mean,
+against 40 ps). The miss stands in ``signoff/pending`` as ``clock_flat``.
+A pass of the threshold-voltage stage that swaps the late west-band
+groups' pads to SLVT against the both-level mean after routing, or a
+margin on the west band in the tree stage, is the next fix.

@@ -89,5 +89,30 @@ Six M8 pairs       3.41%      3.42%
 Twelve M8 pairs    2.27%      2.12%
 =================  =========  =========
 
-The activity was not lowered. The routed figures of the new grid are in the
-table of run make-signoff-7 below.
+The activity was not lowered.
+
+Routed figures (run make-signoff-8)
+-----------------------------------
+
+``make signoff`` on a clean clone of commit f7cbc74 built both levels with
+the new grid and the tile's workload, and sign-off judged them:
+
+===========================  ================  ================
+Figure                       make-signoff-6    make-signoff-8
+===========================  ================  ================
+Tile power (TT, workload)    2.559 mW (pulse)  11.835 mW
+Tile IR drop VDD, VSS        0.21%, 0.19%      0.25%, 0.23%
+Top power (TT, workload)     106.7 mW          255.1 mW
+Top IR drop VDD, VSS         1.87%, 1.79%      2.27%, 2.12%
+Summed drop VDD, VSS         2.08%, 1.98%      2.52%, 2.34%
+===========================  ================  ================
+
+The top's worst nodes are still the tiles' own (VDD 15.9 mV at
+``lane[2].tile``, VSS 14.8 mV at ``lane[15].tile``), so the margin to the
+2.5% share is 0.23% on VDD. Of the top's 255.1 mW, 238.6 mW are macros:
+sixteen tiles at 11.835 mW and eight SRAMs at their Liberty power plus the
+specification's 3 mW each. Both SRAM figures are estimates. The double M8
+density over the tiles cost nothing visible in routing: global routing had
+no overflow, and detailed routing ended with 0 violations after 5
+iterations (3,206 s on 14 threads, against 2,428 s in make-signoff-6 on
+a machine that was also running a second detailed route part of the time).

@@ -38,3 +38,33 @@ OCV`` of the check's output gives the routed figure with the derates, which
 are 33 to 38 ps worse on the ``dac_clk`` inputs at SS. Given the FF view
 against the SS timing (``VIEWS_COMPARE_LIBERTY``, on run exp-clock3's
 layout), the check failed on all 17 arcs, by 10 to 246 ps.
+
+DRC on further windows
+----------------------
+
+Sign-off's DRC runs the kit's deck on a fifth of the top's windows, drawn
+by a seed. On make-signoff-8's final top, ``signoff run
+signoff/roach_tsc.toml --only drc --seed N -j 7`` ran twice more, each into
+its own ``--out`` folder and side by side:
+
+=========================  =======  ==========  ==============  ========
+Run                        Windows  Violations  Stock markers   Time
+=========================  =======  ==========  ==============  ========
+make-signoff-8 (default)   372      0           137,852         2,103 s
+``--seed 2``               372      0           137,196         4,047 s
+``--seed 3``               372      0           136,447         4,078 s
+=========================  =======  ==========  ==============  ========
+
+The draws may overlap, so the three runs together checked at most 1,116 of
+the 1,860 windows; the overlap was not counted. The stock markers lie in
+the 18 rules that a stock block breaks too, which sign-off does not judge.
+
+Release bars
+------------
+
+``signoff run signoff/farrow_tile.toml --release -j 4`` on make-signoff-8's
+tile gave SIGNOFF PASS with 27 checks passed, its record check among them
+(14 of 14 figures within 2% of ``runs/signoff.csv``). The top's run with
+``--release`` is recorded below when it ends. Release 1.0 is not made:
+``signoff/pending`` still lists the port registers of both levels
+(``clock_flat``) and the hold ECO stage (``top_eco``).

@@ -253,7 +253,12 @@ passing, on an otherwise idle machine. On commit 7ce90fa, which holds the
 records of run make-signoff-5, a clean clone ran it the same way in 877 s,
 every step passing, on an idle machine. On commit c863a4b, which holds the
 records of run exp-clock3, a clean clone ran it the same way in 811 s,
-every step passing, on an idle machine.
+every step passing, on an idle machine. On commit e6597dc, after the tile
+bench gained its workload run and the model its sample tool, a clean clone
+ran it in 2,349 s with every step passing, beside two DRC runs and a
+release sign-off of the top (load 17 to 23 on 15 cores), so that time says
+little about the 20 minutes aimed at. Its ``lock`` check read N/A, as the
+clone had no shared lock beside it.
 
 RTL freeze
 ----------

@@ -24,7 +24,8 @@ empty build folder (8,840 s), and every own script passes there except
 `make check-clock`: the port registers of both levels lie 38.8 ps from
 their mean at SS against 30 ps. That miss and the hold ECO stage stand in
 `signoff/pending`. The commits after f7cbc74 change records, documents,
-the model's sample tool and this README only. Release 1.0 is not yet
+the model's sample tool, the hold ECO stage (out of the build chain) and
+this README only. Release 1.0 is not yet
 made.
 
 | Target | Specification | Run make-signoff-8 | State |
@@ -52,7 +53,7 @@ made.
 | Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 93% and 95% | closed |
 | SLVT share | at most 35% | tile 8.45%, top 3.74%, whole block 8.13% of 420,916 cells | closed |
 | Hand-off views | every view of both levels | `make views`; the top's Liberty within 4.5 ps of its routed timing on 17 port arcs at SS and FF (5 ps allowed) | closed |
-| Hold ECO stage | converges on the routed top | see `signoff/pending` | open (`top_eco`) |
+| Hold ECO stage | converges on the routed top | cause found and stage fixed; its first run of the fix had not ended (`runs/top_route.rst`) | open (`top_eco`) |
 
 RTL freeze is declared: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
@@ -116,7 +117,8 @@ stage's database, which swaps cells between LVT and SLVT in place for setup,
 on a failing register's clock path for hold, and on a late port register's
 clock path for sign-off's port skew. The hold ECO stage
 (`make top-eco`, buffers and incremental routing) is out of the chain: its
-detailed route did not converge on the routed top (run make-signoff-4).
+detailed route did not converge on the routed top (run make-signoff-4), and
+the fixed stage has not yet been seen to converge (run top-eco-2).
 With `TOP_FINAL_SOURCE=6_eco` (or `6_route`) in its environment,
 `flow/roach_tsc/final.tcl` starts from that stage's (or the routed)
 database instead.

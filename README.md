@@ -53,7 +53,7 @@ made.
 | Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 93% and 95% | closed |
 | SLVT share | at most 35% | tile 8.45%, top 3.74%, whole block 8.13% of 420,916 cells | closed |
 | Hand-off views | every view of both levels | `make views`; the top's Liberty within 4.5 ps of its routed timing on 17 port arcs at SS and FF (5 ps allowed) | closed |
-| Hold ECO stage | converges on the routed top | cause found and stage fixed; its first run of the fix had not ended (`runs/top_route.rst`) | open (`top_eco`) |
+| Hold ECO stage | converges on the routed top | cause found and stage fixed; the fix's first run ended its first routing pass with 119 violations against 1,051, and had not ended (`runs/top_route.rst`) | open (`top_eco`) |
 
 RTL freeze is declared: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.

@@ -64,7 +64,10 @@ Release bars
 
 ``signoff run signoff/farrow_tile.toml --release -j 4`` on make-signoff-8's
 tile gave SIGNOFF PASS with 27 checks passed, its record check among them
-(14 of 14 figures within 2% of ``runs/signoff.csv``). The top's run with
-``--release`` is recorded below when it ends. Release 1.0 is not made:
+(14 of 14 figures within 2% of ``runs/signoff.csv``). ``signoff run signoff/roach_tsc.toml --release -j 6`` on make-signoff-8's
+top gave SIGNOFF PASS with 29 checks passed, its record check among them,
+in about 80 minutes beside the DRC draws and a CI run (the clone holds no
+shared lock, so ``lock`` read N/A). Sign-off's release bars do not read the
+project's own scripts. Release 1.0 is not made:
 ``signoff/pending`` still lists the port registers of both levels
 (``clock_flat``) and the hold ECO stage (``top_eco``).

@@ -22,12 +22,11 @@ foreach corner {SS FF} {
 
 # Hold misses between registers, in one mode
 # Paths from the ports are left out: their budgets follow the mean clock
-# arrival, and this session reads the SDC before the parasitics, so its
-# reference register is chosen on arrivals without wire delay (run
-# exp-clock3). In run make-signoff-3 this session read sample_data[57] to
-# its register at -4.2 ps at FF, which sign-off met. Shift mode leaves
-# test_mode free, as the shift hold session does, so that gated registers
-# are timed.
+# arrival at the port registers, which sign-off takes one corner at a time.
+# In run make-signoff-3 this session, with both corners loaded, read
+# sample_data[57] to its register at -4.2 ps at FF, which sign-off met.
+# Shift mode leaves test_mode free, as the shift hold session does, so that
+# gated registers are timed.
 proc hold_misses {mode margin} {
   read_sdc constraints/roach_tsc.$mode.sdc
   if {$mode eq "shift"} {
@@ -97,7 +96,8 @@ read_sdc constraints/roach_tsc.func.sdc
 
 # Legalize the new buffers only
 # They keep the free site beside each cell that every legalizing session
-# keeps: without it, in run make-signoff-4, they abutted their neighbours.
+# keeps. Without it, 8 of the 20 buffers of run top-eco-1 abutted a
+# neighbour.
 apply_placement_padding
 set locked {}
 foreach inst [$block getInsts] {
@@ -134,16 +134,15 @@ if {[llength $buffers] > 0} {
   # Collect the nets whose wires cross a buffer on M1 or M2
   # The router keeps every net that has wires as it is in its first three
   # passes, so a wire or via left over a buffer's pins is a violation that
-  # only later passes can clear. Each buffer is widened by one site on
-  # either side. Clock leaves count too: on run exp-clock3's layout one of
-  # them crossed a buffer on M2.
+  # only later passes can clear. A via counts by its lower layer, and each
+  # buffer is widened by one site on either side. Clock leaves count too:
+  # on run exp-clock3's layout one of them crossed a buffer on M2.
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set windows {}
   foreach inst $buffers {
     set box [$inst getBBox]
     lappend windows [list [expr {[$box xMin] - $site_width}] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]]
   }
-  set low_layers {M1 M2 V1 V2}
   set crossing_nets [dict create]
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -164,11 +163,10 @@ if {[llength $buffers] > 0} {
             set via [$shape getVia]
           }
           set layer [[$via getBottomLayer] getName]
-          set layer [expr {$layer eq "M1" ? "V1" : ($layer eq "M2" ? "V2" : "")}]
         } else {
           set layer [[$shape getTechLayer] getName]
         }
-        if {[lsearch -exact $low_layers $layer] < 0} {
+        if {$layer ni {M1 M2}} {
           continue
         }
         foreach window $windows {
@@ -189,7 +187,7 @@ if {[llength $buffers] > 0} {
   }
   puts "ECO [dict size $split_nets] nets split or added, [dict size $crossing_nets] more cross the buffers"
 
-  # Destroy their wires and route them globally
+  # Destroy their wires and end the incremental global route
   # The crossing nets keep their pins, and with them their guides.
   foreach net [concat [dict values $split_nets] [dict values $crossing_nets]] {
     if {[$net getWire] ne "NULL"} {

@@ -53,7 +53,7 @@ made.
 | Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 93% and 95% | closed |
 | SLVT share | at most 35% | tile 8.45%, top 3.74%, whole block 8.13% of 420,916 cells | closed |
 | Hand-off views | every view of both levels | `make views`; the top's Liberty within 4.5 ps of its routed timing on 17 port arcs at SS and FF (5 ps allowed) | closed |
-| Hold ECO stage | converges on the routed top | cause found and stage fixed; the fix's first run ended its first routing pass with 119 violations against 1,051, and had not ended (`runs/top_route.rst`) | open (`top_eco`) |
+| Hold ECO stage | converges on the routed top | fixed; 20 buffers routed to 0 violations on exp-clock3's top (run top-eco-2), sign-off's DRC and LVS not yet run on it | open (`top_eco`) |
 
 RTL freeze is declared: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
@@ -118,7 +118,7 @@ on a failing register's clock path for hold, and on a late port register's
 clock path for sign-off's port skew. The hold ECO stage
 (`make top-eco`, buffers and incremental routing) is out of the chain: its
 detailed route did not converge on the routed top (run make-signoff-4), and
-the fixed stage has not yet been seen to converge (run top-eco-2).
+the fixed stage converged in run top-eco-2 but is not yet signed off.
 With `TOP_FINAL_SOURCE=6_eco` (or `6_route`) in its environment,
 `flow/roach_tsc/final.tcl` starts from that stage's (or the routed)
 database instead.

@@ -42,6 +42,64 @@ close $insertion
 write_timing_model -library_name farrow_tile_$corner -cell_name farrow_tile $views/farrow_tile_$corner.lib
 puts "STAGE timing model written to $views/farrow_tile_$corner.lib"
 
+# Record the port registers' mean insertion against the clock pin's slew
+# The port registers are those that the sample, configuration and run
+# inputs reach at a D pin, and those that drive sample_out, as the flat
+# clock check counts them. The top's threshold-voltage ECO holds its own
+# port registers near the mean of both levels' port registers, which the
+# tiles' set, and reads it from these lines. The mean above takes a clock
+# edge without slew at the tile's pin; the top's tree delivers one of about
+# 36 ps at SS and 28 ps at FF (run make-signoff-8), which made the port
+# registers 9.1 ps (SS) and 5.1 ps (FF) later in the flat netlist than at
+# a clean edge. So the mean is measured at four slews, after the timing
+# model is written, and the top interpolates at each tile's own slew.
+set port_clock_pins [dict create]
+set tile_inputs {}
+set tile_outputs {}
+foreach port [get_ports *] {
+  set port_name [get_full_name $port]
+  if {[regexp {^(sample_in|cfg_|run)} $port_name]} {
+    lappend tile_inputs $port
+  } elseif {[regexp {^sample_out} $port_name]} {
+    lappend tile_outputs $port
+  }
+}
+foreach end [get_fanout -from $tile_inputs -endpoints_only -flat] {
+  if {[string match */D [get_full_name $end]]} {
+    dict set port_clock_pins [get_full_name [get_cells -of_objects $end]]/CLK 1
+  }
+}
+foreach start [get_fanin -to $tile_outputs -startpoints_only -flat] {
+  if {[string match */CLK [get_full_name $start]]} {
+    dict set port_clock_pins [get_full_name $start] 1
+  }
+}
+set insertion [open $views/farrow_tile_$corner.clock a]
+puts $insertion "# Mean dac_clk insertion to the port registers: corner, 'port', slew at the clock pin (ps), mean (ps), count"
+foreach slew {0 20 40 60} {
+  set_input_transition $slew [get_ports dac_clk]
+  lassign [::clock_arrival::measure dac_clk] name pins means
+  if {![dict size $means]} {
+    break
+  }
+  set port_sum 0.0
+  set port_count 0
+  dict for {pin corners} $pins {
+    if {[dict exists $port_clock_pins [sta::get_full_name $pin]]} {
+      # One corner is loaded, under the session's default name
+      set port_sum [expr {$port_sum + [sta::time_sta_ui [lindex [dict values $corners] 0]]}]
+      incr port_count
+    }
+  }
+  if {$port_count == 0 || $port_count != [dict size $port_clock_pins]} {
+    error "[dict size $port_clock_pins] port registers, [expr {[dict size $port_clock_pins] - $port_count}] without a clock arrival"
+  }
+  puts $insertion [format "%s port %d %.1f %d" $corner $slew [expr {$port_sum / $port_count}] $port_count]
+  puts [format "STAGE port registers: %d, mean insertion %.1f ps at %s with %d ps of clock slew" \
+    $port_count [expr {$port_sum / $port_count}] $corner $slew]
+}
+close $insertion
+
 # Write the physical abstract once
 # Every layer that the tile uses is blocked whole, so the top crosses the
 # tile on M6 and M7 only.

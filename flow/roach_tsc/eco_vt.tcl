@@ -397,6 +397,241 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 puts "ECO $port_swaps clock cells swapped for port skew"
 report_slacks "port skew swapped"
 
+# Hold the top's port registers near both levels' mean
+# The plan holds the port registers of both levels within 30 ps of their
+# common mean at SS and at FF, which the tiles' 4,512 port registers set.
+# The tree stage matches the top's groups on placement estimates. Routed,
+# the three west groups of capture.observation_data, whose branches are
+# fourteen pad buffers with little wire, came 29.5 to 38.8 ps after that
+# mean at SS and 6.9 ps before it to 0.4 ps after it at FF (run
+# make-signoff-8): buffers slow down more from FF to SS than the tiles'
+# mix of wire and buffers. Here each tile's port registers are counted at
+# its clock pin's arrival plus the tile's own port-register insertion at
+# that pin's slew (the tile's views give it for each corner at four slews),
+# and a top port register more than level_target after the mean at SS or
+# FF has the nearest LVT buffer up its clock path swapped for its SLVT
+# twin. Only the branch's own buffers are swapped: the pads (clock_pad_*)
+# and the trees below the taps and gates (clkbuf_*), never a tap or the
+# trunk. They may clock other registers of the top, but no tile. The swap
+# stays only if the slack checks above pass, no top port register below the
+# buffer comes more than level_target before the mean at either corner,
+# none moves more than port_skew_target from the mean of the top's
+# registers, and the register comes nearer. level_target leaves 10 ps of
+# the plan's 30 for the final extraction and the flat netlist. On
+# make-signoff-8's routed top this session read both levels' mean within
+# 0.3 ps of the flat check at SS and FF, and 19 swaps brought the top's
+# port registers from 14.7 ps before to 38.4 ps after it to 14.5 ps
+# before and 20.0 ps after it, with FF hold +0.5 to +4.7 ps (run
+# clock-flat-1).
+set level_target 20.0
+proc read_tile_port_insertion {folder} {
+  set insertion [dict create]
+  foreach corner {SS FF} {
+    set path $folder/farrow_tile_$corner.clock
+    set channel [open $path]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^(\w+)\s+port\s+([0-9.]+)\s+([0-9.]+)\s+([0-9]+)$} $line -> name slew value count] && $name eq $corner} {
+        dict lappend insertion $corner [list $slew $value $count]
+      }
+    }
+    close $channel
+    if {![dict exists $insertion $corner] || [llength [dict get $insertion $corner]] < 2} {
+      error "$path gives the port registers' insertion at fewer than two slews at $corner"
+    }
+  }
+  return $insertion
+}
+# The tile's port-register insertion at a clock slew, in seconds, and their
+# count; linear between the measured slews and beyond the last two
+proc tile_port_insertion_at {corner slew} {
+  global tile_port_insertion
+  set points [lsort -real -index 0 [dict get $tile_port_insertion $corner]]
+  set segment 1
+  while {$segment < [llength $points] - 1 && [lindex $points $segment 0] < $slew} {
+    incr segment
+  }
+  lassign [lindex $points [expr {$segment - 1}]] slew_a value_a count
+  lassign [lindex $points $segment] slew_b value_b
+  set value [expr {$value_a + ($value_b - $value_a) * ($slew - $slew_a) / ($slew_b - $slew_a)}]
+  return [list [expr {$value * 1e-12}] $count]
+}
+# The rising slew at a pin at one corner, in ps
+proc pin_slew_at {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\s+[0-9.]+:([0-9.]+)} $text -> slew]} {
+    error "no rising slew at [get_full_name $pin] at $corner: $text"
+  }
+  return $slew
+}
+set tile_port_insertion [read_tile_port_insertion $tile_views]
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == farrow_tile" *] -filter "name == dac_clk"]
+if {[llength $tile_clock_pins] != 16} {
+  error "[llength $tile_clock_pins] tile clock pins, not 16"
+}
+# The deviations of the top's port registers from both levels' mean and from
+# the mean of all the top's registers: {pin {level_late level_early top_late
+# top_early}}, in ps, the late ones the largest and the early ones the
+# smallest over SS and FF
+proc level_deviations {port_pins} {
+  global tile_clock_pins
+  lassign [::clock_arrival::measure dac_clk] name pins means
+  set level_means [dict create]
+  foreach corner {SS FF} {
+    set sum 0.0
+    set count 0
+    foreach pin $tile_clock_pins {
+      lassign [tile_port_insertion_at $corner [pin_slew_at $pin $corner]] tile_insertion tile_count
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] dac_clk $corner]
+      set sum [expr {$sum + $tile_count * ($arrival + $tile_insertion)}]
+      incr count $tile_count
+    }
+    dict for {pin corners} $pins {
+      if {[dict exists $port_pins [sta::get_full_name $pin]]} {
+        set sum [expr {$sum + [dict get $corners $corner]}]
+        incr count
+      }
+    }
+    dict set level_means $corner [expr {$sum / $count}]
+  }
+  set ::level_means $level_means
+  set deviations [dict create]
+  dict for {pin corners} $pins {
+    set pin_name [sta::get_full_name $pin]
+    if {![dict exists $port_pins $pin_name]} {
+      continue
+    }
+    set level {}
+    set top {}
+    foreach corner {SS FF} {
+      set arrival [dict get $corners $corner]
+      lappend level [sta::time_sta_ui [expr {$arrival - [dict get $level_means $corner]}]]
+      lappend top [sta::time_sta_ui [expr {$arrival - [dict get $means $corner]}]]
+    }
+    dict set deviations $pin_name [list [tcl::mathfunc::max {*}$level] [tcl::mathfunc::min {*}$level] \
+      [tcl::mathfunc::max {*}$top] [tcl::mathfunc::min {*}$top]]
+  }
+  return $deviations
+}
+proc level_extremes {deviations} {
+  set values [dict values $deviations]
+  return [list [tcl::mathfunc::max {*}[lmap value $values {lindex $value 0}]] \
+    [tcl::mathfunc::min {*}[lmap value $values {lindex $value 1}]]]
+}
+set level_swaps 0
+set rejected [dict create]
+set deviations [level_deviations $port_pins]
+puts [format "ECO both levels before: top port registers from %.1f to %.1f ps of both levels' mean (SS %.1f ps, FF %.1f ps)" \
+  {*}[lreverse [level_extremes $deviations]] \
+  [sta::time_sta_ui [dict get $level_means SS]] [sta::time_sta_ui [dict get $level_means FF]]]
+for {set pass 1} {$pass <= 12} {incr pass} {
+  set late [dict create]
+  dict for {pin_name values} $deviations {
+    if {[lindex $values 0] > $level_target} {
+      dict set late $pin_name [lindex $values 0]
+    }
+  }
+  puts [format "ECO both levels pass %d: %d of %d top port registers more than %.1f ps after both levels' mean" \
+    $pass [dict size $late] [dict size $deviations] $level_target]
+  if {[dict size $late] == 0} {
+    break
+  }
+  set changed 0
+  set tried [dict create]
+  dict for {pin_name unused} $late {
+    # Take the register's deviation as the swaps so far left it
+    set deviation [lindex [dict get $deviations $pin_name] 0]
+    if {$deviation <= $level_target} {
+      continue
+    }
+    # The nearest LVT buffer of the register's own branch up its clock path
+    set sink [get_pins $pin_name]
+    set chosen ""
+    while {1} {
+      set driver [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set ref [get_property $cell ref_name]
+      if {![string match BUF* $ref] && ![string match ICG* $ref]} {
+        break
+      }
+      if {[string match BUF* $ref] && ![regexp {^(clock_pad_|clkbuf_)} [get_full_name $cell]]} {
+        break
+      }
+      if {[regexp {^(BUF.*)_75t_L$} $ref -> stem] && ![dict exists $rejected [[sta::sta_to_db_inst $cell] getName]]} {
+        set chosen [sta::sta_to_db_inst $cell]
+        break
+      }
+      set sink [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+      if {$sink eq ""} {
+        set sink [get_pins -of_objects $cell -filter "direction == input"]
+      }
+    }
+    if {$chosen eq "" || [dict exists $tried [$chosen getName]]} {
+      continue
+    }
+    dict set tried [$chosen getName] 1
+    set registers [clock_fanout_registers [get_pins -of_objects [get_cells [$chosen getName]] -filter "direction == output"]]
+    set below [dict create]
+    foreach register $registers {
+      set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock"]
+      if {$clock_pin ne "" && [dict exists $port_pins [get_full_name $clock_pin]]} {
+        dict set below [get_full_name $clock_pin] 1
+      }
+    }
+    set master [[$chosen getMaster] getName]
+    set slacks_before [register_pin_slacks $registers]
+    set worst_before [block_worst_slacks]
+    $chosen swapMaster [$db findMaster ${stem}_75t_SL]
+    sta::delays_invalid
+    set slacks_after [register_pin_slacks $registers]
+    set worst_after [block_worst_slacks]
+    set after [level_deviations $port_pins]
+    set kept 1
+    foreach old $slacks_before new $slacks_after {
+      if {$new < 0 && $new < $old} {
+        set kept 0
+      }
+    }
+    foreach old $worst_before new $worst_after {
+      if {$new < 0 && $new < $old} {
+        set kept 0
+      }
+    }
+    dict for {below_pin unused} $below {
+      lassign [dict get $after $below_pin] level_late level_early top_late top_early
+      if {$level_early < -$level_target || $top_early < -$port_skew_target || $top_late > $port_skew_target} {
+        set kept 0
+      }
+    }
+    set now [lindex [dict get $after $pin_name] 0]
+    if {$kept && $now < $deviation} {
+      incr level_swaps
+      incr changed
+      set deviations $after
+      puts [format "ECO both levels %s: %.1f ps after the mean, %s swapped to SLVT for %d registers (%d port registers), now %.1f ps" \
+        $pin_name $deviation [$chosen getName] [llength $registers] [dict size $below] $now]
+    } else {
+      $chosen swapMaster [$db findMaster $master]
+      sta::delays_invalid
+      dict set rejected [$chosen getName] 1
+      puts [format "ECO both levels %s: %.1f ps after the mean, swapping %s would break a slack or push a port register out, left as it is" \
+        $pin_name $deviation [$chosen getName]]
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  set deviations [level_deviations $port_pins]
+}
+puts [format "ECO both levels after: top port registers from %.1f to %.1f ps of both levels' mean" \
+  {*}[lreverse [level_extremes $deviations]]]
+puts "ECO $level_swaps clock buffers swapped for both levels' port registers"
+report_slacks "both levels swapped"
+
 # Refuse anything but a swap between an LVT cell and its SLVT twin in place
 set swaps 0
 foreach inst [$block getInsts] {

@@ -243,6 +243,17 @@ $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds.hash | $(TOP_BUILD)/6_final.odb
 	@$(RUN) top-gds-picture $(TOP_LOGS)/6_gds_picture.log klayout -b -r flow/common/gds_picture.py \
 	  -rd gds=$@ -rd out=$(TOP_BUILD)/reports/roach_tsc_routed.png -rd width=800
 
+# The final database's timing, one corner and one mode a session, as sign-off
+# reads it (out of the chain: it reads the finished database only)
+TOP_REPORT_CORNERS := SS TT FF
+TOP_REPORT_MODES := func shift
+.PHONY: top-corner-report
+top-corner-report: $(TOP_BUILD)/6_final.odb
+	@for mode in $(TOP_REPORT_MODES); do for corner in $(TOP_REPORT_CORNERS); do \
+	  $(RUN) top-corner-report-$$mode-$$corner $(TOP_LOGS)/6_corner_$${mode}_$$corner.log \
+	    $(TOP_ENV) TOP_CORNER=$$corner TOP_MODE=$$mode $(OPENROAD) -exit $(TOP_FLOW)/corner_report.tcl || exit 1; \
+	done; done
+
 # Write the bump feed points for sign-off's IR drop analysis (committed)
 top-bumps: $(TOP_BUILD)/4_pdn.odb
 	@$(RUN) top-bumps $(TOP_LOGS)/bumps.log $(TOP_ENV) $(OPENROAD) -exit $(TOP_FLOW)/bumps.tcl

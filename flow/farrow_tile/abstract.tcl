@@ -69,9 +69,9 @@ foreach end [get_fanout -from $tile_inputs -endpoints_only -flat] {
     dict set port_clock_pins [get_full_name [get_cells -of_objects $end]]/CLK 1
   }
 }
-foreach start [get_fanin -to $tile_outputs -startpoints_only -flat] {
-  if {[string match */CLK [get_full_name $start]]} {
-    dict set port_clock_pins [get_full_name $start] 1
+foreach launch [get_fanin -to $tile_outputs -startpoints_only -flat] {
+  if {[string match */CLK [get_full_name $launch]]} {
+    dict set port_clock_pins [get_full_name $launch] 1
   }
 }
 set insertion [open $views/farrow_tile_$corner.clock a]

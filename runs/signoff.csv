@@ -22,10 +22,10 @@ roach_tsc,core_area_um2,174242
 roach_tsc,die_area_um2,181961
 roach_tsc,excepted_endpoints,15706
 roach_tsc,exceptions,20
-roach_tsc,hold_slack_ns,0.00491
+roach_tsc,hold_slack_ns,0.00629
 roach_tsc,max_delays_ns,28.934
 roach_tsc,period_ns,0.889
-roach_tsc,power_mw,255.117
+roach_tsc,power_mw,255.151
 roach_tsc,setup_slack_ns,0.005118
 roach_tsc,synth_cells,16966
 roach_tsc,timed_endpoints,22723

@@ -22,7 +22,19 @@ read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 read_db $build/6_final.odb
 read_spef $build/6_final.spef
 set ::clock_tree_built 1
+# Leave test mode free in shift
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, so in shift the gated registers would go untimed. Sign-off
+# times them, and so does this session.
+rename set_case_analysis sdc_set_case_analysis
+proc set_case_analysis {value objects} {
+  if {$::mode ne "shift" || [get_full_name $objects] ne "test_mode"} {
+    sdc_set_case_analysis $value $objects
+  }
+}
 read_sdc constraints/roach_tsc.$mode.sdc
+rename set_case_analysis {}
+rename sdc_set_case_analysis set_case_analysis
 
 set figures [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 puts [format "TIMING %s %s setup WNS %.2f TNS %.2f hold WNS %.2f TNS %.2f ps (one corner a session)" \

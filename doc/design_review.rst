@@ -105,9 +105,9 @@ First review
      - The insertion budget had no margin and assumed 180 ps inside the tile.
      - Budget of 25 ps driver, 330 ps to the tile pin and 240 ps in the
        tile, with the H-tree root where columns 0 and 7 are equal.
-     - ``make check-clock`` on the flat layout (557.6 ps to the tiles'
-       registers at SS, late 598.5 ps, run exp-clock3), and the top clock
-       tree run record
+     - ``make check-clock`` on the flat layout: the latest tile register
+       at 562.0 ps at SS without derate (590.1 ps with the late derate),
+       run make-signoff-9; and the top clock tree run record
    * - R12
      - medium
      - The cell ceilings were read as limits although the size check allows
@@ -128,12 +128,15 @@ First review
        buffers and the other mostly wire.
      - Port registers of both levels within 30 ps of their mean at SS and
        FF, with short branches padded by the trunk's mix.
-     - ``make check-clock`` at SS and FF, which passes on the routed top
-       of run exp-clock3 (22.8 ps at SS, 24.0 ps at FF); sign-off's own
-       port skew passes (40.6 ps at FF of 44.45 ps). The short branches
-       are padded by stacked buffers, not the trunk's mix: the port
-       registers' groups are matched 7 ps later and trimmed instead, and
-       the observation registers come 24.0 ps early at FF. Wired pads were
+     - ``make check-clock`` at SS and FF, which passes on the release
+       run make-signoff-9 (20.3 ps at SS, 14.5 ps at FF); sign-off's own
+       port skew passes (27.6 ps of 44.45 ps). The short branches are
+       padded by stacked buffers, not the trunk's mix, so the drift stays:
+       the observation registers' groups, nearly all buffers, came 29.5 to
+       38.8 ps late at SS and up to 6.9 ps early at FF once routed
+       (make-signoff-8). The threshold-voltage stage now swaps their own
+       pads and tree buffers to SLVT against both levels' mean after
+       routing (Top clock tree runs, run clock-flat-1). Wired pads were
        tried at the tree stage only and dropped (Top placement, clock tree
        and routing, run exp-clock3)
 

@@ -51,7 +51,7 @@ port path of the block starts or ends at an SRAM.
 ``make check-views`` compares the top's Liberty with the routed top's own
 timing on 17 port arcs at SS and FF (sample and observation inputs, AHB
 inputs, ``dac_data``, ``ahb_hrdata`` and ``ahb_hreadyout``) and fails beyond
-5 ps. In run make-signoff-8 the largest difference was 4.5 ps, on the
+5 ps. In run make-signoff-9 the largest difference was 4.5 ps, on the
 clock-to-output of ``ahb_hrdata[0]``. Given the FF view against the SS
 timing, the check failed on all 17 arcs (on the layout of run exp-clock3).
 
@@ -115,12 +115,13 @@ FF      357.8 ps     370.5 ps     377.9 ps     19.1 ps
 The budget at SS is 595 ps to the latest tile register. With the SDC's 5%
 late derate the latest arrival at SS reads 590.1 ps. The skew column is
 taken on the mean of each register's early and late arrival, as
-``make check-clock`` reports it (run make-signoff-8).
+``make check-clock`` reports it (run make-signoff-9).
 
-The port registers of both levels are meant to lie within 30 ps of their
-common mean at SS and FF. At FF they lie within 14.5 ps, but at SS the
-observation registers come up to 38.8 ps after the mean (see Known
-weaknesses).
+The port registers of both levels lie within 30 ps of their common mean
+at SS and FF: 20.3 ps at SS and 14.5 ps at FF (run make-signoff-9). The
+block's threshold-voltage stage holds the top's port registers within
+20 ps of that mean after routing, by SLVT swaps on their branches' own pad
+and tree buffers, since the tree stage matches them on placement estimates.
 
 Port timing
 -----------
@@ -203,7 +204,7 @@ are estimates. The shift mode was not analysed.
 Figure                              Value
 ==================================  ======================
 One tile                            11.8 mW
-Whole block, tiles included         255.1 mW
+Whole block, tiles included         255.2 mW
 of which the sixteen tiles          189.4 mW
 of which the eight SRAMs            49.3 mW (estimate)
 IR drop, tile (VDD, VSS)            0.25%, 0.23%
@@ -248,33 +249,39 @@ Known weaknesses
 ===========================================  ==========================================
 Weakness                                     Figure and run
 ===========================================  ==========================================
-Port registers of both levels at SS          38.8 ps from their mean against 30 ps, on
-                                             the observation registers of the west
-                                             band; the routed trunk ahead of the west
-                                             taps is slower than the tree stage's
-                                             estimate (make-signoff-8)
-Thin timing margins                          top setup +5.1 ps at SS and hold +4.9 ps
+Thin timing margins                          top setup +5.1 ps at SS and hold +6.3 ps
                                              at FF, tile setup +3.0 ps at SS
-                                             (make-signoff-8)
+                                             (make-signoff-9)
 IR drop at the tiles                         the top's worst nodes are the tiles' own,
                                              2.27% of a 2.5% share on VDD
-                                             (make-signoff-8)
-Flow timing with both corners loaded         the flow's own reports pick a port budget
-                                             reference 4.5 ps from sign-off's at FF, so
-                                             they read hold at FF 4.5 ps low; one
-                                             corner a session they equal sign-off's
+                                             (make-signoff-9)
+Port registers of both levels                held within 30 ps by SLVT swaps after
+                                             routing (20.3 ps at SS); the tree stage
+                                             alone left them at 38.8 ps, so a new
+                                             route needs that stage again
+                                             (make-signoff-8, make-signoff-9)
+Flow timing with both corners loaded         the flow's stage sessions load SS and FF
+                                             together and pick one port budget
+                                             reference for both: FF setup 2.2 ps low on
+                                             the release top, FF hold 4.5 ps low in
+                                             make-signoff-8. ``make top-corner-report``
+                                             reads one corner a session and equals
+                                             sign-off's
 SRAM timing and power                        typical-only view at every corner, and
                                              3 mW each by the specification; every
                                              figure that rests on them is an estimate
 Liberty views                                no OCV derate, and the latest
                                              clock-to-output only
 SDC views                                    one file per mode; its reference register
-                                             lies +4.1, -1.2 and -3.0 ps from the mean
+                                             lies +2.4, +1.4 and +2.1 ps from the mean
                                              at SS, TT and FF, where sign-off takes
                                              one per corner
 Shift-mode power                             not analysed
-Hold ECO stage                               ``make top-eco`` has not converged on the
-                                             routed top; it is out of the build chain
+Hold ECO stage                               out of the build chain; it converged and
+                                             was signed off on make-signoff-8's routed
+                                             top (run top-eco-3), not on the release
+                                             top, which has no register pin under its
+                                             3 ps margin
 West-edge VDD strap                          overhangs the core by 0.8 um, and no bump
                                              feeds it directly
 DRC coverage                                 each sign-off run checks 372 of the top's

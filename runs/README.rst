@@ -329,3 +329,33 @@ are given once global and detailed routing have run.
      - 0 routing violations; sign-off drc, lvs and routing pass
      - 436 mm of wire, 29,268 cells
      - ``top_route.rst``, ``power.rst``, ``layout_checks.rst``
+   * - clock-flat-1
+     - roach_tsc
+     - the threshold-voltage stage with the both-levels pass (flow of commit a4f60ab, tile views with the port registers' insertion at four slews) on make-signoff-8's routed top, outside make; no GDS and no sign-off
+     - +5.1 (extracted, flow)
+     - 0
+     - +17.0 (FF +4.7, flow)
+     - 0
+     - not run
+     - 19 clock buffers swapped to SLVT; top port registers -14.7..+38.4 to -14.5..+20.0 ps of both levels' mean
+     - ``top_clock.rst``
+   * - top-eco-3
+     - roach_tsc
+     - the hold ECO stage (flow of commit 6790290) on make-signoff-8's routed top at a 12 ps test threshold: 46 buffers, detailed route 356, 4, 1, 0 violations (2,868 s, 6 threads); final stage, GDS, ``signoff run --only placement,routing,drc,lvs,parasitics,corners,slack,clocks,electrical``: 9 checks pass
+     - +5.12 (sign-off)
+     - 0
+     - +20.40 (FF +4.92, sign-off)
+     - 0
+     - 0 routing violations; sign-off drc (372 windows, every buffer inside one), lvs and routing pass
+     - 435,612 um of wire
+     - ``top_route.rst``
+   * - make-signoff-9
+     - both
+     - ``make signoff`` with ``--record`` on a clean clone of commit cf28fd4 with an empty build folder: the threshold-voltage stage holds the top's port registers within 20 ps of both levels' mean; 8,728 s, every part passing; SIGNOFF PASS at both levels (tile 26 checks, top 28), sims, layout checks (``check-clock`` among them) and views pass; release 1.0
+     - +5.1 (top, extracted), +3.0 (tile)
+     - 0
+     - +17.0 (FF +6.3), tile +30.3 (FF +8.4)
+     - 0
+     - 0 routing violations; sign-off drc, lvs and routing pass
+     - 436 mm of wire, 29,268 cells
+     - ``top_route.rst``, ``layout_checks.rst``, ``handoff.rst``, ``release.rst``

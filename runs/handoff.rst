@@ -7,10 +7,11 @@ the routed top's own timing. Both run as the last part of ``make signoff``.
 The integration notes (Roach-TSC integration notes, Views) say what each
 view holds and which rest on the typical-only SRAM model.
 
-Views of run make-signoff-8
+Views of run make-signoff-9
 ---------------------------
 
-The part took 278 s on 4 threads. Every Liberty view was written in an
+The part took 253 s on 4 threads (278 s in make-signoff-8, with the same
+differences on every arc). Every Liberty view was written in an
 ``openroad`` session with one corner loaded (8 to 9 s each), the SPEF read
 before the SDC, the port drivers left out and the output loads set to 0 with
 the SPEF read again. The tile's views are written the same way since commit

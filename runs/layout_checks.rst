@@ -528,3 +528,51 @@ against 40 ps). The miss stands in ``signoff/pending`` as ``clock_flat``.
 A pass of the threshold-voltage stage that swaps the late west-band
 groups' pads to SLVT against the both-level mean after routing, or a
 margin on the west band in the tree stage, is the next fix.
+
+Run make-signoff-9
+------------------
+
+``make layout-checks`` ran as part of ``make signoff`` on commit cf28fd4
+(308 s), after the threshold-voltage stage had held the top's port
+registers near both levels' mean (Top clock tree runs, run clock-flat-1):
+
+=================  ====================================================
+Check              make-signoff-9
+=================  ====================================================
+check-slvt         PASS. Top 1,115 of 29,268 (3.81%), tile 8.45%, whole
+                   block 34,219 of 420,916 (8.13%)
+check-outline      PASS
+check-banks        PASS
+check-ir           PASS. Summed drop VDD 2.521%, VSS 2.342%
+check-clock        PASS. Insertion 562.0 ps without derate (late with
+                   derate 590.1 ps), skew 35.0, 24.2 and 19.1 ps; port
+                   registers 20.3 ps (SS) and 14.5 ps (FF) from their
+                   mean, at most 30 ps
+check-flat-timing  PASS. func SS setup +5.1 ps, hold +17.0 ps; func FF
+                   setup +217.2 ps, hold +6.3 ps; shift SS and FF hold
+                   +17.0 and +6.3 ps
+=================  ====================================================
+
+The tiles' arrivals are those of make-signoff-8 to the tenth of a ps. The
+port registers::
+
+    CLOCK   SS dac_clk port registers of the top: 449, 516.4 to 550.8 ps, mean 534.6 ps
+    CLOCK   SS dac_clk port registers of the tiles: 4512, 514.8 to 549.8 ps, mean 530.1 ps
+    CLOCK pass: SS: dac_clk port registers of both levels within 20.3 ps of their mean 530.5 ps, at most 30 ps (0 of 4961 over)
+    CLOCK   FF dac_clk port registers of the top: 449, 349.5 to 374.3 ps, mean 363.2 ps
+    CLOCK   FF dac_clk port registers of the tiles: 4512, 350.7 to 369.5 ps, mean 359.4 ps
+    CLOCK pass: FF: dac_clk port registers of both levels within 14.5 ps of their mean 359.8 ps, at most 30 ps (0 of 4961 over)
+
+The three west groups against the mean, from the check's tables:
+
+============================  =========  ==================  ==================
+Group (tap)                   Registers  SS, make-signoff-8  SS, make-signoff-9
+============================  =========  ==================  ==================
+``clock_tap_west_lower_0_0``  36         +29.5 to +34.1 ps   +16.0 to +20.3 ps
+``clock_tap_west_lower_1_0``  28         +36.6 to +38.8 ps   +17.2 to +19.0 ps
+``clock_tap_west_lower_1_1``  1          +30.6 ps            +17.7 ps
+============================  =========  ==================  ==================
+
+At FF the same groups moved from -6.9..+0.4 ps to -10.3..-5.0 ps. The
+threshold-voltage stage's session put its worst register at 20.0 ps; the
+flat check reads 20.3 ps. ``clock_flat`` left ``signoff/pending``.

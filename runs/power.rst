@@ -116,3 +116,8 @@ density over the tiles cost nothing visible in routing: global routing had
 no overflow, and detailed routing ended with 0 violations after 5
 iterations (3,206 s on 14 threads, against 2,428 s in make-signoff-6 on
 a machine that was also running a second detailed route part of the time).
+
+Run make-signoff-9, the release run, gave the same figures at both levels
+but the top's power, 255.15 mW against 255.12 mW (the 19 clock buffers
+that its threshold-voltage stage swapped to SLVT); the drops are unchanged
+(VDD 2.2747%, VSS 2.1167% at the top; summed 2.521% and 2.342%).

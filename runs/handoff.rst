@@ -44,31 +44,38 @@ DRC on further windows
 ----------------------
 
 Sign-off's DRC runs the kit's deck on a fifth of the top's windows, drawn
-by a seed. On make-signoff-8's final top, ``signoff run
-signoff/roach_tsc.toml --only drc --seed N -j 7`` ran twice more, each into
-its own ``--out`` folder and side by side:
+by a seed. On the release top (run make-signoff-9), ``signoff run
+signoff/roach_tsc.toml --only drc --seed N -j 4`` ran twice more, each into
+its own ``--out`` folder, side by side with each other and with the top's
+``--release`` run:
 
-=========================  =======  ==========  ==============  ========
-Run                        Windows  Violations  Stock markers   Time
-=========================  =======  ==========  ==============  ========
-make-signoff-8 (default)   372      0           137,852         2,103 s
-``--seed 2``               372      0           137,196         4,047 s
-``--seed 3``               372      0           136,447         4,078 s
-=========================  =======  ==========  ==============  ========
+=============================  =======  ==========  ==============  ========
+Run                            Windows  Violations  Stock markers   Time
+=============================  =======  ==========  ==============  ========
+make-signoff-9 (default seed)  372      0           137,852         in the
+                                                                    sign-off
+                                                                    part
+``--release`` (default seed)   372      0           137,852         2,933 s
+``--seed 2``                   372      0           137,196         3,633 s
+``--seed 3``                   372      0           136,447         3,632 s
+=============================  =======  ==========  ==============  ========
 
-The draws may overlap, so the three runs together checked at most 1,116 of
-the 1,860 windows; the overlap was not counted. The stock markers lie in
-the 18 rules that a stock block breaks too, which sign-off does not judge.
+The draws may overlap, so the three distinct draws checked at most 1,116
+of the 1,860 windows; the overlap was not counted. The stock markers lie
+in the 18 rules that a stock block breaks too, which sign-off does not
+judge. The same seeds on make-signoff-8's top, which differs from the
+release top only by 19 clock buffers swapped to their SLVT twins, gave the
+same marker counts (137,852, 137,196 and 136,447) and 0 violations.
 
 Release bars
 ------------
 
-``signoff run signoff/farrow_tile.toml --release -j 4`` on make-signoff-8's
+``signoff run signoff/farrow_tile.toml --release -j 3`` on make-signoff-9's
 tile gave SIGNOFF PASS with 27 checks passed, its record check among them
-(14 of 14 figures within 2% of ``runs/signoff.csv``). ``signoff run signoff/roach_tsc.toml --release -j 6`` on make-signoff-8's
-top gave SIGNOFF PASS with 29 checks passed, its record check among them,
-in about 80 minutes beside the DRC draws and a CI run (the clone holds no
+(14 of 14 figures within 2% of ``runs/signoff.csv``). ``signoff run
+signoff/roach_tsc.toml --release -j 7`` on make-signoff-9's top gave
+SIGNOFF PASS with 29 checks passed, its record check among them (21 of 21
+figures), in 48 minutes beside the two DRC draws (the clone holds no
 shared lock, so ``lock`` read N/A). Sign-off's release bars do not read the
-project's own scripts. Release 1.0 is not made:
-``signoff/pending`` still lists the port registers of both levels
-(``clock_flat``) and the hold ECO stage (``top_eco``).
+project's own scripts, which all passed in make-signoff-9. Release 1.0 is
+commit cf28fd4 (``runs/release.rst``).

@@ -8,7 +8,7 @@ register file) moves each lane's delay word. The block is built on ASAP7 at
 1.125 GHz at the SS corner (0.63 V, 100 C). The tile is hardened once and
 placed sixteen times.
 
-![Routed top, from its GDS (run make-signoff-8)](runs/roach_tsc/roach_tsc_routed.png)
+![Routed top, from its GDS (run make-signoff-9)](runs/roach_tsc/roach_tsc_routed.png)
 
 The plan is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes (views, placement, clocks, port
@@ -18,42 +18,43 @@ timing, resets, test, power and known weaknesses) are in
 
 ## Status
 
-The design is not signed off. Both levels give SIGNOFF PASS in run
-make-signoff-8, `make signoff` on a clean clone of commit f7cbc74 from an
-empty build folder (8,840 s), and every own script passes there except
-`make check-clock`: the port registers of both levels lie 38.8 ps from
-their mean at SS against 30 ps. That miss and the hold ECO stage stand in
-`signoff/pending`. The commits after f7cbc74 change records, documents,
-the model's sample tool, the hold ECO stage (out of the build chain) and
-this README only. Release 1.0 is not yet
-made.
+Release 1.0 is commit cf28fd4. Run make-signoff-9, `make signoff` with
+`SIGNOFF_RECORD=--record` on a clean clone of that commit from an empty
+build folder, built both levels in 8,728 s: both give SIGNOFF
+PASS, and every own script passes. `signoff run --release` gives SIGNOFF
+PASS on both levels' databases of that run. `signoff/pending` is empty.
+The commits after cf28fd4 change records, documents, this README and one
+report script outside the build chain (`runs/release.rst`). The margins
+are thin (top setup +5.1 ps at SS, hold +6.3 ps at FF; tile setup
++3.0 ps), and the SRAM figures are estimates from a typical-only model:
+the integration notes list these and the other known weaknesses.
 
-| Target | Specification | Run make-signoff-8 | State |
+| Target | Specification | Run make-signoff-9 | State |
 |---|---|---|---|
 | Samples per cycle | 16 | 16 | closed |
 | Latency, every lane | at most 17, equal | 12 on every lane (RTL and final netlist) | closed |
 | Correlation pass | 1,024 cycles | 1,024 | closed |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | closed |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with `--release`, 27 | closed |
 | Tile setup and hold | 0 or more | setup +3.0 ps (SS), +100.8 (TT), +151.9 (FF); hold +30.3 (SS), +16.4 (TT), +8.4 ps (FF) | closed |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | closed |
-| Top setup and hold | 0 or more | setup func +5.1 ps (SS), +163.3 (TT), +232.9 (FF), shift +7.19 ns; hold +20.3 (SS), +13.7 (TT), +4.9 ps (FF) in both modes | closed |
-| Flat timing of the hierarchy | 0 or more | func setup +5.1 ps (SS), hold +7.1 ps (FF); shift hold +7.1 ps (FF) | closed |
-| DRC, LVS | clean | tile 0 violations, LVS clean; top 0 beyond the stock rules on 372 of 1,860 windows, LVS clean (metal traced to the cells' pins, no ASAP7 device deck) | closed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, 29 | closed |
+| Top setup and hold | 0 or more | setup func +5.1 ps (SS), +163.3 (TT), +233.0 (FF), shift +7.19 ns; hold +17.0 (SS), +11.2 (TT), +6.3 ps (FF) in both modes | closed |
+| Flat timing of the hierarchy | 0 or more | func setup +5.1 ps (SS), hold +6.3 ps (FF); shift hold +6.3 ps (FF) | closed |
+| DRC, LVS | clean | tile 0 violations, LVS clean; top 0 beyond the stock rules on 372 of 1,860 windows and on two further draws, LVS clean (metal traced to the cells' pins, no ASAP7 device deck) | closed |
 | IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.25% and 0.23%, top 2.27% and 2.12%, summed 2.52% (VDD) and 2.34% (VSS), on the sustained workload | closed |
-| Power (TT, workload) | none | tile 11.8 mW, top 255.1 mW (SRAMs and their 3 mW are estimates) | figure |
+| Power (TT, workload) | none | tile 11.8 mW, top 255.2 mW (SRAMs and their 3 mW are estimates) | figure |
 | Insertion delay at SS | at most 595 ps, latest tile register without derate | 562.0 ps (590.1 ps with the 5% late derate) | closed |
 | Skew over all tiles' registers | at most 100 ps | 35.0 ps (SS), 24.2 (TT), 19.1 (FF) | closed |
-| Port registers of both levels | within 30 ps of their mean, SS and FF | 38.8 ps at SS (63 of 4,961 over), 14.5 ps at FF | open (`clock_flat`) |
-| Sign-off's port skew | at most 44.45 ps | 28.0 ps | closed |
+| Port registers of both levels | within 30 ps of their mean, SS and FF | 20.3 ps (SS), 14.5 ps (FF) | closed |
+| Sign-off's port skew | at most 44.45 ps | 27.6 ps | closed |
 | Scan shift | every chain | 20 chains at the top and 1 in the tile, 0 errors on the final netlists | closed |
 | Starting utilization | tile 58%, top 52% | 58.0%, 52.3% | closed |
 | Outline | tile 5,160 um2, top 182,000 um2 | tile 51.084 x 100.98 um (5,158.5 um2), top 597.456 x 304.56 um (181,961 um2) | closed |
 | Slice displacement | at most 1.5 um per bank | 0.0 um | closed |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.5% | closed |
 | Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 93% and 95% | closed |
-| SLVT share | at most 35% | tile 8.45%, top 3.74%, whole block 8.13% of 420,916 cells | closed |
+| SLVT share | at most 35% | tile 8.45%, top 3.81%, whole block 8.13% of 420,916 cells | closed |
 | Hand-off views | every view of both levels | `make views`; the top's Liberty within 4.5 ps of its routed timing on 17 port arcs at SS and FF (5 ps allowed) | closed |
-| Hold ECO stage | converges on the routed top | fixed; 20 buffers routed to 0 violations on exp-clock3's top (run top-eco-2), sign-off's DRC and LVS not yet run on it | open (`top_eco`) |
+| Hold ECO stage | converges on the routed top | 46 buffers routed to 0 violations on make-signoff-8's top, sign-off's drc, lvs, routing, slack and clocks pass on the result (run top-eco-3); out of the chain | closed |
 
 RTL freeze is declared: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
@@ -86,7 +87,8 @@ unconnected supplies), the tile's floorplan and scan check, and
 | `make tile` | tile synthesis, scan, floorplan, power grid, placement, clock tree, routing, port buffer ECO, GDS, LEF and one Liberty per corner |
 | `make top` | top synthesis, scan, floorplan, power grid, placement, clock tree, global and detailed routing, threshold-voltage ECO, GDS |
 | `make top-eco-vt` | the top's threshold-voltage ECO on the routed database (swaps only, no routing) |
-| `make top-eco` | the top's routing ECO on the routed database (its detailed route broke down, see `runs/top_route.rst`; not in the chain) |
+| `make top-eco` | the top's hold ECO on the routed database: buffers and incremental routing (run top-eco-3; not in the chain) |
+| `make top-corner-report` | the final top's timing one corner and one mode a session, as sign-off reads it |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the own scripts below |
 | `make sim-checks` | scan shift through every chain, four-state reset and latency per lane on the final netlists |
 | `make layout-checks` | flat timing, insertion and skew, SLVT share, outline, bank slices and summed IR drop |
@@ -115,10 +117,12 @@ after a change that moves the recorded figures, and commit
 `runs/signoff.csv`. The top's final stage starts from the threshold-voltage
 stage's database, which swaps cells between LVT and SLVT in place for setup,
 on a failing register's clock path for hold, and on a late port register's
-clock path for sign-off's port skew. The hold ECO stage
-(`make top-eco`, buffers and incremental routing) is out of the chain: its
-detailed route did not converge on the routed top (run make-signoff-4), and
-the fixed stage converged in run top-eco-2 but is not yet signed off.
+clock path for sign-off's port skew, and on the own branch of a top port
+register that lies more than 20 ps after both levels' port-register mean.
+The hold ECO stage (`make top-eco`, buffers and incremental routing) is out
+of the chain, since the released top has no register pin under its 3 ps
+margin; it converged and was signed off on make-signoff-8's routed top
+(run top-eco-3).
 With `TOP_FINAL_SOURCE=6_eco` (or `6_route`) in its environment,
 `flow/roach_tsc/final.tcl` starts from that stage's (or the routed)
 database instead.

@@ -277,11 +277,12 @@ SDC views                                    one file per mode; its reference re
                                              at SS, TT and FF, where sign-off takes
                                              one per corner
 Shift-mode power                             not analysed
-Hold ECO stage                               out of the build chain; it converged and
-                                             was signed off on make-signoff-8's routed
-                                             top (run top-eco-3), not on the release
-                                             top, which has no register pin under its
-                                             3 ps margin
+Hold ECO stage                               out of the build chain; it converged on
+                                             make-signoff-8's routed top, where
+                                             sign-off's layout and timing checks passed
+                                             on the result (run top-eco-3); not run on
+                                             the release top, which has no register pin
+                                             under its 3 ps margin
 West-edge VDD strap                          overhangs the core by 0.8 um, and no bump
                                              feeds it directly
 DRC coverage                                 each sign-off run checks 372 of the top's

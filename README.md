@@ -121,8 +121,8 @@ clock path for sign-off's port skew, and on the own branch of a top port
 register that lies more than 20 ps after both levels' port-register mean.
 The hold ECO stage (`make top-eco`, buffers and incremental routing) is out
 of the chain, since the released top has no register pin under its 3 ps
-margin; it converged and was signed off on make-signoff-8's routed top
-(run top-eco-3).
+margin; on make-signoff-8's routed top it converged, and sign-off's
+layout and timing checks passed on the result (run top-eco-3).
 With `TOP_FINAL_SOURCE=6_eco` (or `6_route`) in its environment,
 `flow/roach_tsc/final.tcl` starts from that stage's (or the routed)
 database instead.

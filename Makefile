@@ -321,7 +321,7 @@ early-top: $(EARLY_TILE_VIEWS)/farrow_tile.lef
 	$(MAKE) --no-print-directory top-synth TILE_VIEWS=$(EARLY_TILE_VIEWS) TOP_BUILD=$(EARLY_TOP_BUILD)
 	$(SIGNOFF) run signoff/roach_tsc.toml --early $(EARLY_TOP_BUILD)/1_synth.v --out build/signoff/early_roach_tsc
 
-test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile early-top
+test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile early-top lane-hold-test
 	@echo "CI steps passed"
 
 # Sign-off of both levels

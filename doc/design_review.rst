@@ -185,3 +185,75 @@ Second review
      - top bench ``test=reset_dac`` (reset swept over a transfer);
        handshake property check in ``tests/cdc`` (answer data reset by
        the compute reset fails it)
+
+Change 1 review
+---------------
+
+The plan of change 1 (lane hold in the LMS update, an ECO on release 1.0's
+top) carries four findings on the ECO itself. The change is described in
+the Roach-TSC interface document (LMS_HOLD), and the ECO in the lane hold
+run record (runs/lane_hold.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Release 1.0's final database fills every empty site with filler and
+       decap cells, so about 100 new cells with every start cell fixed find
+       no legal site, and removing the fill makes every filler a removed
+       cell.
+     - The ECO stage removes the filler and decap cells within 4 um of each
+       new cell's place, legalizes the new cells with every start cell
+       locked, and fills again after routing. The [frozen] table's
+       placement item passes with the fill removed and placed again, and
+       the size goals count logic cells only.
+     - run lane-hold-1 (3,831 fill cells removed, new cells legalized at
+       most 2.9 um from their places); sign-off ``frozen`` (placement,
+       0 changes) and ``goals`` on the changed top
+   * - E2
+     - medium
+     - Replacing the fan-in cones of the read data and error registers
+       removes and adds several hundred cells and reroutes the DELAY and
+       ACC words.
+     - The patch logic (``eco/lane_hold_logic.sv``) is written against
+       release 1.0's register pins: one mask gate at each raise and lower
+       decision, the decode of 0x0030 into an OR term at each read data
+       register, the error, answer and wait terms at the handshake
+       registers, and the revision bit. The old cones stay as they are.
+       The RTL writes LMS_HOLD's outcome beside the old decision in the
+       same way.
+     - sign-off ``equiv`` (3,586 registers equal to the synthesized
+       patched top) and ``rtl`` on the changed top; ``goals``
+       (``cells_added``)
+   * - E3
+     - medium
+     - Holding a lane at the DELAY load instead of at the decision sends the
+       updated word to the tile's shadow while DELAY reads the old one.
+     - The hold acts only on the raise and lower decisions. The DELAY
+       registers and their load logic are not touched by the patch.
+     - model tests ``test_held_lane_keeps_its_word`` and ``test_held_lanes_in_a_loop``; top bench
+       ``test=hold`` (DELAY of held lanes against the model and their
+       ``dac_data`` against the generated table through every swap)
+   * - E4
+     - medium
+     - Hanging the new sinks on the nearest leaf by distance clocks them a
+       gate and a subtree late, or 70 ps early on an SRAM leaf, or doubles
+       the update's start gate, and moves the unchanged sinks of the
+       touched net.
+     - The new clock gate hangs on a leaf of a tap's gate tree that clocks
+       no port register, through pad buffers of its own matched to the mean
+       arrival of the registers that the patch reads and changes. A write
+       to LMS_HOLD waits out an update, so there is no second copy of the
+       mask. The registers below the touched leaf are timed again after
+       routing.
+     - run lane-hold-1 (mask registers within 3.3 ps of their neighbours
+       at SS, 137 registers below the touched leaf re-timed); sign-off
+       ``clocks`` and ``slack``; ``make check-clock`` on the changed top;
+       sequencer bench (the mask is stable from U to U + 24)

@@ -121,7 +121,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
   dict set touched_nets [$next getName] $next
   dict set touched_nets [$state getName] $state
 }
-set gate [odb::dbInst_create $block [[ord::get_db] findMaster ICGx1_ASAP7_75t_L] sequencer.hold_gate.gate]
+# The gate drives the sixteen registers without a tree below it. An ICGx1
+# gave them 138 ps of clock slew at SS in run lane-hold-1, and an ICGx4 40 ps.
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster ICGx4_ASAP7_75t_L] sequencer.hold_gate.gate]
 set gated_clock [odb::dbNet_create $block sequencer.hold_clock]
 $gated_clock setSigType CLOCK
 [$gate findITerm GCLK] connect $gated_clock

@@ -23,7 +23,7 @@ LANE_HOLD_CONFIG := signoff/roach_tsc_lane_hold.toml
 
 lane-hold-src: $(LANE_HOLD_SRC)/applied
 lane-hold-synth: $(LANE_HOLD_BUILD)/1_synth.v
-lane-hold: $(LANE_HOLD_BUILD)/6_final.gds
+lane-hold: $(LANE_HOLD_BUILD)/6_final.gds $(LANE_HOLD_BUILD)/reports/roach_tsc_overview.png $(LANE_HOLD_BUILD)/reports/lane_hold_region.png
 
 # Stage inputs by content
 $(LANE_HOLD_STAMPS)/src.hash: FORCE
@@ -79,7 +79,7 @@ lane-hold-layout-checks:
 	  LAYOUT_TOP_DB=$(LANE_HOLD_BUILD)/6_final.odb LAYOUT_OUT=build/layout_checks_lane_hold
 
 lane-hold-sim-checks:
-	@$(MAKE) --no-print-directory sim-checks SIM_TOP_NETLIST=$(LANE_HOLD_BUILD)/6_final.v SIM_BUILD=build/netlist_sims_lane_hold
+	@$(MAKE) --no-print-directory check-scan-top check-xprop check-latency SIM_TOP_NETLIST=$(LANE_HOLD_BUILD)/6_final.v SIM_BUILD=build/netlist_sims_lane_hold
 
 lane-hold-views:
 	@$(MAKE) --no-print-directory views check-views TOP_BUILD=$(LANE_HOLD_BUILD) VIEWS=build/views_lane_hold
@@ -89,3 +89,28 @@ lane-hold-test: $(LANE_HOLD_SRC)/applied
 	python3 -m pytest -q -p no:cacheprovider $(LANE_HOLD_SRC)/model
 	$(MAKE) --no-print-directory -C $(LANE_HOLD_SRC)/tests/sequencer
 	$(SIGNOFF) run $(LANE_HOLD_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_roach_tsc_lane_hold
+
+# Overview pictures of both tops
+# Tiles, SRAMs and the top's own cells are drawn as filled boxes over the
+# signal metals, with the supply mesh dimmed.
+.PHONY: top-overview lane-hold-overview
+top-overview: $(TOP_BUILD)/reports/roach_tsc_overview.png
+lane-hold-overview: $(LANE_HOLD_BUILD)/reports/roach_tsc_overview.png
+
+$(TOP_BUILD)/reports/roach_tsc_overview.png $(LANE_HOLD_BUILD)/reports/roach_tsc_overview.png: %/reports/roach_tsc_overview.png: \
+    %/6_final.gds flow/common/overview_picture.py
+	@mkdir -p $(@D)
+	@$(RUN) overview-picture $*/logs/6_overview_picture.log klayout -b -r flow/common/overview_picture.py \
+	  -rd gds=$< -rd out=$@ -rd width=800 -rd tile=farrow_tile -rd sram_lef=$(ASAP7)/lef/fakeram_256x64.lef
+
+# Zoomed picture of the ECO region
+# The rerouted nets' list comes with the database from the ECO stage.
+.PHONY: lane-hold-picture
+lane-hold-picture: $(LANE_HOLD_BUILD)/reports/lane_hold_region.png
+
+$(LANE_HOLD_BUILD)/reports/lane_hold_region.png: $(LANE_HOLD_BUILD)/6_final.odb eco/picture_boxes.py eco/picture.py
+	@mkdir -p $(@D)
+	@$(RUN) lane-hold-picture-boxes $(LANE_HOLD_LOGS)/6_picture_boxes.log $(OPENROAD) -python -exit eco/picture_boxes.py \
+	  $< $(LANE_HOLD_BUILD)/reports/6_rerouted_nets.txt $(@D)/lane_hold_region.tsv
+	@$(RUN) lane-hold-picture $(LANE_HOLD_LOGS)/6_picture.log $(PYTHON_EXE) eco/picture.py $(@D)/lane_hold_region.tsv $@
+	@grep -h '^PICTURE' $(LANE_HOLD_LOGS)/6_picture_boxes.log $(LANE_HOLD_LOGS)/6_picture.log

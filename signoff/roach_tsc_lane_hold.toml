@@ -12,8 +12,34 @@ gds = "build/roach_tsc_lane_hold/6_final.gds"
 [frozen]
 start = "build/roach_tsc/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled from the first run"
+except = ["clock_pad_lane_hold*", "sequencer.hold_gate.gate", "lms_hold*"]
+reason = "the ECO adds the mask registers' clock gate with its pad buffers to a leaf of a gate tree, and the sixteen mask registers below it, which are new sinks of dac_clk; filler and decap cells are removed where the new cells go and placed again after routing"
+
+# Size of the change
+# Run lane-hold-1 added 135 cells (104 of patch logic, 16 mask registers,
+# the clock gate, its pads and hold buffers) and rerouted 934 nets, 429 of
+# them destroyed by the stage and the rest moved by the detailed router. The
+# net bound leaves about a sixth for the router's choices at another thread
+# count. Filler and decap cells are not counted.
+[[goal]]
+figure = "cells_added"
+max = 135
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1100
 
 [[mode]]
 name = "func"

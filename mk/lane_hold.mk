@@ -47,10 +47,13 @@ $(LANE_HOLD_SRC)/applied: $(LANE_HOLD_STAMPS)/src.hash
 	@echo "LANE_HOLD patch applied to $(LANE_HOLD_SRC)"
 	@touch $@
 
-# Synthesize the patched top with the release's settings
-$(LANE_HOLD_BUILD)/1_synth.v: $(LANE_HOLD_STAMPS)/synth.hash | $(LANE_HOLD_SRC)/applied
+# Synthesize the patched top with the release's settings, and list the
+# registers and clock gates that differ from release 1.0's netlist
+$(LANE_HOLD_BUILD)/1_synth.v: $(LANE_HOLD_STAMPS)/synth.hash | $(LANE_HOLD_SRC)/applied $(TOP_BUILD)/1_synth.v
 	@$(RUN) lane-hold-synth $(LANE_HOLD_LOGS)/1_synth.log env TOP_RTL="$(LANE_HOLD_RTL)" TILE_VIEWS=$(TILE_VIEWS) \
 	  TOP_BUILD_DIR=$(LANE_HOLD_BUILD) $(YOSYS) -c $(TOP_FLOW)/synth.tcl
+	@$(PYTHON_EXE) eco/netlist_difference.py $(TOP_BUILD)/1_synth.v $@ > $(LANE_HOLD_BUILD)/reports/synth_difference.txt
+	@grep -v added $(LANE_HOLD_BUILD)/reports/synth_difference.txt
 
 # Map the patch logic
 $(LANE_HOLD_BUILD)/lane_hold_logic.cells: $(LANE_HOLD_STAMPS)/logic.hash

@@ -9,6 +9,27 @@ gives what you need for that. The ports and registers are described in the
 Roach-TSC interface document, and the figures here come from the release
 run named in the README.
 
+Release 1.1 is release 1.0's top with change 1, the lane hold, made as an
+ECO: the same tiles, SRAMs, pins, outline and power grid, with 130 cells
+added in the west band. Its register map is the Roach-TSC interface
+document as the lane hold patch leaves it (``make lane-hold-src`` writes it
+to ``build/lane_hold/src/doc/interface.rst``). It differs from release 1.0
+in two registers:
+
+=======  ========  ======  ===================  ========================================
+Address  Name      Access  Reset                Contents
+=======  ========  ======  ===================  ========================================
+0x0000   ID        RO      0x54530115           [7:4] revision, 1 from release 1.1
+0x0030   LMS_HOLD  RW      0                    [15:0] bit k holds lane k in the update
+=======  ========  ======  ===================  ========================================
+
+Read ID[7:4] to tell the two releases apart: release 1.0 reads 0x54530105
+and answers an access to 0x0030 with ERROR. LMS_HOLD can be written at any
+time, in a running loop too. A write that arrives while the engine is in
+the update state waits until the cycle after that update's swap, so an
+update always runs on one mask. ``dac_rst_n`` clears LMS_HOLD and
+``ahb_hresetn`` alone leaves it as it is.
+
 Views
 -----
 
@@ -36,7 +57,9 @@ File (under build/views/roach_tsc)  Contents
                                     registers written out
 ==================================  ==========================================
 
-``build/views/farrow_tile`` holds the same set for the tile. ASAP7 has one
+``make lane-hold-views`` writes the same set for release 1.1's changed top
+into ``build/views_lane_hold/roach_tsc``, which is the set to integrate from
+release 1.1 on. ``build/views/farrow_tile`` holds the same set for the tile. ASAP7 has one
 set of extraction rules, so one SPEF serves all three corners. The Liberty
 views are of the functional mode and carry no OCV derate. The block's SDC
 derates cells and nets by 5% (10% on the SRAMs), which costs 33 to 38 ps at

@@ -359,3 +359,23 @@ are given once global and detailed routing have run.
      - 0 routing violations; sign-off drc, lvs and routing pass
      - 436 mm of wire, 29,268 cells
      - ``top_route.rst``, ``layout_checks.rst``, ``handoff.rst``, ``release.rst``
+   * - lane-hold-1
+     - roach_tsc (changed)
+     - the lane hold ECO stage (``eco/lane_hold.tcl``, clock gate ICGx1) on make-signoff-9's final top: 135 cells added, 3,831 fill cells cleared, detailed route 944, 41, 4, 0 violations (2,076 s); sign-off without drc, mutants and coverage: 26 checks pass, clocks fails (clock slew 93.0 ps at TT on the mask registers); drc, mutants and coverage apart: pass
+     - +5.2 (sign-off)
+     - 0
+     - +17.0 (FF +6.3, sign-off)
+     - 0
+     - 0 routing violations; drc 0 beyond the stock rules, lvs pass
+     - 135 cells added, 934 nets rerouted
+     - ``lane_hold.rst``
+   * - lane-hold-2
+     - roach_tsc (changed)
+     - lane-hold-1 with an ICGx4 on the mask registers: 130 cells added, detailed route 921, 21, 11, 0 violations (2,618 s); sign-off's clocks, frozen, size goals, slack, electrical, placement, routing, equiv, lvs, ir, power, structure and crossings pass (clock slew 27.1 ps); layout checks pass
+     - +5.1 (sign-off)
+     - 0
+     - +17.0 (FF +6.3, sign-off)
+     - 0
+     - 0 routing violations; lvs pass
+     - 130 cells added, 932 nets rerouted
+     - ``lane_hold.rst``

@@ -1,0 +1,107 @@
+Lane hold ECO
+=============
+
+Change 1 adds LMS_HOLD (0x0030) and ID revision 1 to release 1.0's top as
+an ECO. The RTL, model, testbench and specification changes are the patch
+``eco/lane_hold.patch``, which ``make lane-hold-src`` applies to a copy of
+the sources under ``build/lane_hold/src``. The ECO stage
+(``eco/lane_hold.tcl``, ``make lane-hold``) reads release 1.0's final top
+and writes the changed top to ``build/roach_tsc_lane_hold``, and
+``signoff/roach_tsc_lane_hold.toml`` signs it off with the top's locked
+limits, a [frozen] table against release 1.0's final top and goals on the
+size of the change.
+
+The patch logic
+---------------
+
+The patched top synthesizes to 17,361 cells of its own against release
+1.0's 16,966 (``make lane-hold-synth``). Its registers differ by the sixteen
+mask registers and the new clock gate, and three handshake registers
+(``access_done``, ``access_error``, ``sequencer.access_pending``) come out
+of Yosys under another reset suffix. The other 395 cells are ABC's
+restructuring of the same logic, which the ECO leaves alone.
+
+The ECO maps ``eco/lane_hold_logic.sv`` instead, with the top's synthesis
+settings. Its ports are the QN pins of the registers that the change reads
+(the held access, the engine state, the pending flag, the fabric reset
+synchronizer, the memory countdown, the compare group and the synchronized
+compute reset) and the D pins of the registers whose next state changes
+(the eight raise and lower decisions, the access error, answer and pending
+flags and read data bits 0 to 15). Each changed D pin is cut from its old
+net, which feeds the patch instead, so every old cone stays as it is. It
+maps to 104 cells::
+
+  ECO 104 patch cells, 16 mask registers and a clock gate added
+
+Run lane-hold-1: make-signoff-9's top, an ICGx1 on sixteen registers
+--------------------------------------------------------------------
+
+The stage ran on make-signoff-9's final top in a work area of its own (4
+threads, 12 for the route). The new cells settled 2.9 um at most from the
+means of their nets, after the fill within 4 um of them was removed::
+
+  ECO mask registers centred at (41.2, 165.0) um
+  ECO compute reset taken from _00000__tree0_10_net
+  ECO gate hung on clknet_2_0__leaf_clock_tap_west_upper_0_1_gates_clock, 4.3 um from the mask registers
+  ECO 16 mask registers added to the end of chain 17, 42.3 um from its last register
+  ECO 3831 filler and decap cells removed
+  ECO new cells legalized at most 2.9 um from their places
+  ECO clock target 574.0 ps at SS over 58 registers, mask registers 58.7 ps short
+
+Three pads (two BUFx4, then a BUFx6f in SLVT) brought the mask registers
+to 577.3 ps against their neighbours' 574.0 ps at SS on placement
+estimates. Ten hold buffers went on the mask registers' data and scan
+inputs. 198 nets were changed or added and 231 more crossed the new cells,
+and the detailed route converged in four passes (944, 41, 4, 0 violations).
+The stage took 2,076 s, 1,706 s of it in the detailed route (26 GB at the
+peak).
+
+Sign-off on the result, all checks but drc, mutants and coverage, which ran
+apart, passed 26 checks and failed one::
+
+  FAIL  clocks       14 of 16 items passed, 261 s
+          fail slew/func/TT: 93.032 ps (at most 60), lms_hold[9]$_SDFF_PN0_/CLK; 16 of 3582 pins over
+
+The ICGx1 drove the sixteen mask registers with no tree below it, where
+every other gate of the top has one: 138 ps of clock slew at SS. In the
+same database an ICGx2 gave 71 ps, an ICGx3 50 ps and an ICGx4 40 ps, so
+the stage now places an ICGx4. equiv proved all 3,586 registers equal to
+the synthesized patched top, rtl equal to the patched RTL, frozen passed
+with the 21 clock-tree additions excepted, and slack, IR drop and power
+stayed at release 1.0's figures (setup +5.2 ps at SS, hold +6.3 ps at FF,
+IR 2.27%, 255.2 mW). Coverage (99.8% of lines, 99.5% of branches) and
+mutants (29 of 30, 19 of 20 in control logic) passed on the patched RTL.
+The netlist simulations passed on the changed top: 20 chains shift, the
+reset leaves no control output unknown, and the latency is 12 cycles on
+every lane.
+
+The DRC of lane-hold-1's layout, run apart on sign-off's default draw,
+found nothing beyond the stock rules (137,763 stock markers on 372 of 1,860
+windows).
+
+Run lane-hold-2: the same start with an ICGx4
+---------------------------------------------
+
+With the stronger gate the mask registers came 88.8 ps short of their
+neighbours, and five pads (four BUFx4 and a BUFx6f) matched them::
+
+  ECO clock target 574.0 ps at SS over 58 registers, mask registers 88.8 ps short
+  ECO SS: mask registers at 574.7 ps, their neighbours at 574.0 ps, last pad BUFx6f_ASAP7_75t_L
+  ECO FF: mask registers at 350.1 ps, their neighbours at 352.1 ps, last pad BUFx6f_ASAP7_75t_L
+  ECO 130 cells added in all, 4 of them hold buffers
+  ECO 193 nets changed or added, 230 more cross the new cells
+  ECO routed func: worst setup 67.4 ps at access_read_data\[12\]$_SDFF_PN0_/D, worst hold 11.9 ps at lms_hold\[14\]$_SDFF_PN0_/D
+  ECO func: 137 registers below clknet_2_0__leaf_clock_tap_west_upper_0_1_gates_clock, worst setup 105.7 ps, worst hold 9.4 ps
+
+The detailed route took four passes (921, 21, 11, 0 violations) and the
+stage 2,618 s on 4 and 10 threads beside the release run's tile. Sign-off
+passed clocks, frozen, goals on the size of the change, slack, electrical,
+placement, routing, equiv, lvs, ir, power, structure and crossings. The
+worst clock slew fell from 93.0 ps to 27.1 ps, and the change added 130
+cells and rerouted 932 nets (at most 135 and 1,100).
+
+The stage's last line for shift mode (worst setup -5,652 ps, hold
++5,327 ps below the leaf) reads the leaf's registers with ``test_mode``
+held at 1 by the shift SDC, where OpenSTA passes no edge through a clock
+gate, so those two figures mean nothing. Sign-off's shift slack on the
+same layout is +7.19 ns setup and +6.3 ps hold.

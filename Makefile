@@ -328,10 +328,12 @@ test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile
 # Every part runs even when an earlier one fails, so that one run lists all
 # misses. The recipe fails at the end if any part failed. Parts that do not
 # depend on each other run side by side, each into its own log under
-# build/signoff/parts: the tile's sign-off beside the top's build, the netlist
-# simulations and the lane hold ECO beside the top's sign-off, then the
-# changed top's sign-off beside its netlist simulations, and last the layout
-# checks and the hand-off views of both tops. Thread counts are pinned so
+# build/signoff/parts: the tile's sign-off beside the top's build, then the
+# lane hold ECO alone, then each top's sign-off beside its netlist
+# simulations, and last the layout checks and the hand-off views of both
+# tops. The ECO's detailed route (26 GB) runs alone: beside the top's
+# sign-off and netlist simulations it ran out of memory (run
+# make-signoff-10). Thread counts are pinned so
 # that the run repeats: the top builds on 8 threads and routes on 14, as in
 # run exp-clock3, and each sign-off run takes the cores that the part beside
 # it leaves.
@@ -342,7 +344,7 @@ SIGNOFF_TOP_THREADS ?= 8
 SIGNOFF_ROUTE_THREADS ?= 14
 SIGNOFF_SIDE_CORES ?= 7
 SIGNOFF_SIM_THREADS ?= 4
-SIGNOFF_ECO_THREADS ?= 6
+SIGNOFF_ECO_THREADS ?= 14
 
 .PHONY: signoff tile-signoff top-signoff
 
@@ -368,11 +370,10 @@ signoff:
 	part tile-signoff tile-signoff SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) & side=$$!; \
 	part top top TOP_THREADS=$(SIGNOFF_TOP_THREADS) TOP_ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS); \
 	wait $$side; \
-	part lane-hold lane-hold LANE_HOLD_THREADS=$(SIGNOFF_ECO_THREADS) LANE_HOLD_ROUTE_THREADS=$(SIGNOFF_ECO_THREADS) & eco=$$!; \
+	part lane-hold lane-hold LANE_HOLD_THREADS=$(SIGNOFF_ECO_THREADS) LANE_HOLD_ROUTE_THREADS=$(SIGNOFF_ECO_THREADS); \
 	part sim-checks sim-checks SIM_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
 	part top-signoff top-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - $(SIGNOFF_SIM_THREADS) )); \
 	wait $$side; \
-	wait $$eco; \
 	part lane-hold-sim-checks lane-hold-sim-checks SIM_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
 	part lane-hold-signoff lane-hold-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - $(SIGNOFF_SIM_THREADS) )); \
 	wait $$side; \

@@ -775,7 +775,8 @@ report_endpoints routed
 
 # Time the sinks of the touched clock nets again
 # The leaf that the new pad hangs on clocks other gates, whose registers
-# are timed here with the extracted wires.
+# are timed here with the extracted wires. Shift mode leaves test_mode
+# free, since with it held at 1 no edge passes the gates (run lane-hold-2).
 set leaf_registers {}
 foreach iterm [$best_leaf getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -806,6 +807,9 @@ foreach iterm [$best_leaf getITerms] {
 }
 foreach mode {func shift} {
   read_sdc constraints/roach_tsc.$mode.sdc
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+  }
   set worst_setup 1e9
   set worst_hold 1e9
   foreach name $leaf_registers {

@@ -104,4 +104,6 @@ The stage's last line for shift mode (worst setup -5,652 ps, hold
 +5,327 ps below the leaf) reads the leaf's registers with ``test_mode``
 held at 1 by the shift SDC, where OpenSTA passes no edge through a clock
 gate, so those two figures mean nothing. Sign-off's shift slack on the
-same layout is +7.19 ns setup and +6.3 ps hold.
+same layout is +7.19 ns setup and +6.3 ps hold. The stage now leaves
+``test_mode`` free for that line, as it does for the changed endpoints, and
+on lane-hold-2's database it reads +9,216.7 ps setup and +9.4 ps hold.

@@ -201,7 +201,9 @@ every chain inverts. Every clock gate opens while ``test_mode`` is 1.
 Chains  Flops per chain  Clock    Path
 ======  ===============  =======  ==========================================
 0-15    1,239            dac_clk  through tile k (lane k)
-16, 17  1,157            dac_clk  the top's compute flops
+16      1,157            dac_clk  the top's compute flops
+17      1,157 (1,173)    dac_clk  the top's compute flops, and from release
+                                  1.1 the sixteen LMS_HOLD flops at its end
 18      1,158            dac_clk  the top's compute flops
 19      94               fab_clk  the top's fabric flops
 ======  ===============  =======  ==========================================
@@ -313,4 +315,17 @@ DRC coverage                                 each sign-off run checks 372 of the
                                              the run records
 Surviving mutants                            three, none of which can change an output
                                              under the SRAM model (``runs/verification.rst``)
+LMS_HOLD write against an update in the      the top testbench sees the boundary only to
+top testbench                                within a ``fab_clk`` cycle and catches a
+                                             waiting write on about three updates in
+                                             four; the exact cycle is checked by the
+                                             sequencer bench (``tests/sequencer`` in the
+                                             patched sources)
+Mask registers' clock                        five pad buffers in series ahead of their
+                                             gate, matched on placement estimates
+                                             (0.7 ps from their neighbours at SS,
+                                             run lane-hold-2)
+DRC of the ECO region                        sign-off's draws are not aimed at the 130
+                                             new cells; the default draw passed on
+                                             lane-hold-1's layout
 ===========================================  ==========================================

@@ -107,3 +107,27 @@ gate, so those two figures mean nothing. Sign-off's shift slack on the
 same layout is +7.19 ns setup and +6.3 ps hold. The stage now leaves
 ``test_mode`` free for that line, as it does for the changed endpoints, and
 on lane-hold-2's database it reads +9,216.7 ps setup and +9.4 ps hold.
+
+Run make-signoff-10: a clean ``make signoff`` of commit f738394
+-----------------------------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` ran on a clean clone of f738394
+placed beside the shared lock, with an empty build folder, so sign-off
+compared the lock this time. Release 1.0's levels came out byte for byte
+as in make-signoff-9 (tile GDS and SS Liberty, top GDS, DEF and netlist),
+with SIGNOFF PASS at the tile (27 checks, lock 2 of 2 among them) and at
+the top (29 checks, lock 2 of 2), and the top's netlist simulations
+passed. Release 1.0 therefore still builds from this checkout.
+
+The ECO part started beside the top's sign-off and netlist simulations and
+was killed as its detailed route began::
+
+  == lane-hold-eco: FAILED after 392 s (exit 137), see build/roach_tsc_lane_hold/logs/6_eco.log
+  Out of memory: Killed process 5661 (openroad.bin) total-vm:22822624kB, anon-rss:22092544kB
+
+The changed top's netlist simulations, started next, found no netlist and
+failed, and the changed top's sign-off part ran the ECO again through its
+own prerequisites, alone, on 8 and 14 threads (2,033 s). Its DEF and
+netlist equal lane-hold-2's byte for byte, as did every line of the stage
+up to the route (921, 21, 11 and 0 violations). ``make signoff`` now runs
+the ECO alone on 14 threads, ahead of both tops' sign-off runs.

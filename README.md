@@ -8,7 +8,7 @@ register file) moves each lane's delay word. The block is built on ASAP7 at
 1.125 GHz at the SS corner (0.63 V, 100 C). The tile is hardened once and
 placed sixteen times.
 
-![Routed top, from its GDS (run make-signoff-9)](runs/roach_tsc/roach_tsc_routed.png)
+![Release 1.0 top from its GDS: tiles blue, SRAMs orange, the top's own cells green, supply mesh dimmed (run make-signoff-10, the same GDS as make-signoff-9)](runs/roach_tsc/roach_tsc_overview.png)
 
 The plan is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes (views, placement, clocks, port
@@ -28,6 +28,19 @@ report script outside the build chain (`runs/release.rst`). The margins
 are thin (top setup +5.1 ps at SS, hold +6.3 ps at FF; tile setup
 +3.0 ps), and the SRAM figures are estimates from a typical-only model:
 the integration notes list these and the other known weaknesses.
+
+Change 1, the lane hold (LMS_HOLD at 0x0030, ID revision 1), is made as an
+ECO on release 1.0's top and is not released yet. The RTL, model,
+testbench and specification changes are the patch `eco/lane_hold.patch`,
+which `make lane-hold-src` applies to a copy of the sources; the ECO stage
+is `make lane-hold` and the changed top's sign-off configuration
+`signoff/roach_tsc_lane_hold.toml`. Run make-signoff-10, a clean
+`make signoff` of commit f738394 with the lock compared, rebuilt release
+1.0 byte for byte with SIGNOFF PASS at the tile (27 checks) and the top
+(29). Its ECO part ran out of memory beside the top's sign-off, so that
+run does not stand as release 1.1; `make signoff` now runs the ECO alone.
+Release 1.1 waits for a clean run of the current commit and
+`signoff run --release` on the changed top (`runs/lane_hold.rst`).
 
 | Target | Specification | Run make-signoff-9 | State |
 |---|---|---|---|
@@ -64,9 +77,9 @@ review or a failing test, named in its commit.
 The project needs these installed tools: `signoff` (the project's sign-off
 command, configured in `signoff/`), Yosys with its built-in `read_slang`,
 OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, SymbiYosys with z3,
-and Python 3 with pytest and numpy. The ASAP7 platform files are read from
-`$FLOW_HOME/platforms/asap7`. `.ci/run` checks the tools and installs the
-Python packages.
+GNU patch, and Python 3 with pytest and numpy. The ASAP7 platform files are
+read from `$FLOW_HOME/platforms/asap7`. `.ci/run` checks the tools and
+installs patch and the Python packages.
 
 ## Test
 
@@ -77,8 +90,11 @@ make test
 This runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the tile flow through placement with its gate
 (unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies), the tile's floorplan and scan check, and
-`signoff run --early` on the placed tile and the synthesized top.
+unconnected supplies), the tile's floorplan and scan check,
+`signoff run --early` on the placed tile and the synthesized top, and on
+the lane hold patch's copy of the sources the model tests, the
+cycle-exact sequencer bench and `signoff run --only design,bench` of the
+changed design.
 
 ## Build
 
@@ -97,12 +113,18 @@ unconnected supplies), the tile's floorplan and scan check, and
 | `make tile-check`, `make top-check` | floorplan and scan targets of the placed levels |
 | `make top-bumps` | the bump feed points in `signoff/roach_tsc.bumps.toml` (committed) |
 | `make -C tests/cdc prove` | formal check of the register crossing (about 30 minutes) |
+| `make lane-hold-src` | a copy of the sources with the lane hold patch applied, in `build/lane_hold/src` |
+| `make lane-hold` | the lane hold ECO on release 1.0's final top, its GDS and pictures, in `build/roach_tsc_lane_hold` |
+| `make lane-hold-signoff` | `signoff run` on the changed top (`signoff/roach_tsc_lane_hold.toml`) |
+| `make lane-hold-sim-checks`, `make lane-hold-layout-checks`, `make lane-hold-views` | the own scripts and the hand-off views on the changed top |
+| `make lane-hold-test` | the patched copy's model tests, sequencer bench and top bench (part of `make test`) |
 
 `make signoff` runs its parts in this order, each into its own log under
 `build/signoff/parts/`: the tile to its views; then the tile's sign-off
 (7 cores) beside the top's build (8 threads, detailed routing on 14); then
-the netlist simulations (4 threads) beside the top's sign-off (the other
-cores); then the layout checks, then the hand-off views and their check.
+the lane hold ECO alone (14 threads); then each top's netlist simulations
+(4 threads) beside its sign-off (the other cores); then the layout checks
+and the hand-off views of both tops.
 Every part runs even when an earlier one
 fails, the failed parts are listed in `build/signoff/parts/failed`, and the
 recipe fails at the end if any did. The wall time goes to

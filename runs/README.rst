@@ -379,3 +379,13 @@ are given once global and detailed routing have run.
      - 0 routing violations; lvs pass
      - 130 cells added, 932 nets rerouted
      - ``lane_hold.rst``
+   * - make-signoff-10
+     - both and the changed top
+     - ``make signoff`` with ``--record`` on a clean clone of commit f738394 beside the shared lock, with an empty build folder: release 1.0's levels byte for byte as in make-signoff-9, SIGNOFF PASS at the tile (27 checks) and the top (29), lock compared; the ECO part ran out of memory beside the top's sign-off, and the changed top's sign-off part ran the ECO again alone (2,033 s, the same DEF as lane-hold-2): SIGNOFF PASS, 30 checks; the changed top's netlist simulations by hand: pass; not the release 1.1 run
+     - +5.1 (both tops, extracted)
+     - 0
+     - +17.0 (FF +6.3), both tops
+     - 0
+     - 0 routing violations; drc 0 beyond the stock rules and lvs pass on both tops
+     - changed top 29,398 cells, 437 mm of wire
+     - ``lane_hold.rst``

@@ -131,3 +131,48 @@ own prerequisites, alone, on 8 and 14 threads (2,033 s). Its DEF and
 netlist equal lane-hold-2's byte for byte, as did every line of the stage
 up to the route (921, 21, 11 and 0 violations). ``make signoff`` now runs
 the ECO alone on 14 threads, ahead of both tops' sign-off runs.
+
+The changed top's sign-off in that run gave SIGNOFF PASS with 30 checks,
+lock, frozen, goals, equiv, rtl and drc among them::
+
+  PASS  drc          3 of 3 items passed, 2255 s
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS roach_tsc-lane-hold: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The changed top's netlist simulations, run by hand in the same build
+folder once the netlist stood, passed (20 chains shift, chain 17 now 1,173
+flops; no control output unknown after reset; 12 cycles of latency on
+every lane). Release 1.0's top against the changed top, both from
+make-signoff-10's sign-off runs (check-clock from lane-hold-2's layout
+checks, whose layout is the same):
+
+==============================  ======================  ======================
+Figure                          Release 1.0 top         Changed top
+==============================  ======================  ======================
+setup func, SS / FF             +5.12 / +233.0 ps       +5.12 / +232.9 ps
+hold func, SS / FF              +16.96 / +6.29 ps       +16.96 / +6.29 ps
+setup shift, SS / FF            +7.192 / +7.323 ns      +7.191 / +7.323 ns
+hold shift, SS / FF             +16.96 / +6.29 ps       +16.96 / +6.29 ps
+mean dac_clk arrival, SS        544.0 ps                544.2 ps
+clock skew (sign-off)           46.3 ps                 46.2 ps
+port skew (sign-off)            27.6 ps                 27.8 ps
+clock slew, worst               24.3 ps                 27.1 ps
+port registers of both levels   20.3 / 14.5 ps          20.3 / 14.6 ps
+(check-clock), SS / FF
+insertion, latest tile          562.0 ps                562.0 ps
+register at SS
+IR drop, VDD / VSS              2.27% / 2.12%           2.27% / 2.12%
+power (TT, workload)            255.15 mW               255.17 mW
+SLVT share of the top           3.81%                   3.79%
+placed cells                    29,268                  29,398
+DRC, default draw               0 (137,852 stock)       0 (137,768 stock)
+LVS                             clean                   clean
+wire                            435,558 um              437,150 um
+==============================  ======================  ======================
+
+The ECO stage itself took 2,033 s, 1,677 s of it in the detailed route.
+
+Not run in this session: the DRC draws with ``--seed 2`` and ``--seed 3``
+and ``signoff run --release`` on the changed top had not finished when the
+session ended (see the run table), and make-signoff-10 does not stand as
+the release 1.1 run, since its ECO part failed.

@@ -171,8 +171,25 @@ wire                            435,558 um              437,150 um
 ==============================  ======================  ======================
 
 The ECO stage itself took 2,033 s, 1,677 s of it in the detailed route.
+The run's later parts passed on both tops: the layout checks (on the
+changed top insertion 562.0 ps at SS, port registers of both levels within
+20.3 ps at SS and 14.6 ps at FF, flat timing in four sessions), and the
+hand-off views, whose Liberty of the changed top lies within 5 ps of its
+routed timing on all 17 arcs at SS and FF. The run took 14,336 s and
+ended with ``failed: lane-hold lane-hold-sim-checks``. The two pictures of
+the changed top were drawn afterwards in the same build folder
+(``make lane-hold-overview lane-hold-picture``), since the failed ECO part
+would have drawn them:
 
-Not run in this session: the DRC draws with ``--seed 2`` and ``--seed 3``
-and ``signoff run --release`` on the changed top had not finished when the
-session ended (see the run table), and make-signoff-10 does not stand as
-the release 1.1 run, since its ECO part failed.
+.. image:: roach_tsc/roach_tsc_lane_hold_overview.png
+
+.. image:: roach_tsc/lane_hold_region.png
+
+Not finished: the DRC draws with ``--seed 2`` and ``--seed 3`` on the
+changed top (192 of 744 windows at 05:04, no violation judged yet) and
+``signoff run --release`` on it, which had passed 20 checks when the
+kernel killed one of its Python processes for memory beside the layout
+checks. Neither counts. make-signoff-10 does not stand as the release 1.1
+run, since its ECO part failed; release 1.1 needs a clean run of the
+current commit, then ``--release`` and the two further DRC draws on its
+changed top.

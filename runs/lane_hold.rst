@@ -186,7 +186,7 @@ would have drawn them:
 .. image:: roach_tsc/lane_hold_region.png
 
 Not finished: the DRC draws with ``--seed 2`` and ``--seed 3`` on the
-changed top (192 of 744 windows at 05:04, no violation judged yet) and
+changed top (192 of 744 windows run by 05:04) and
 ``signoff run --release`` on it, which had passed 20 checks when the
 kernel killed one of its Python processes for memory beside the layout
 checks. Neither counts. make-signoff-10 does not stand as the release 1.1

@@ -40,7 +40,7 @@ is `make lane-hold` and the changed top's sign-off configuration
 (29). Its ECO part ran out of memory beside the top's sign-off, so that
 run does not stand as release 1.1, though its changed-top sign-off part ran
 the ECO again alone and gave SIGNOFF PASS with 30 checks, every slack
-within 0.1 ps of release 1.0's; `make signoff` now runs the ECO alone.
+within 1 ps of release 1.0's; `make signoff` now runs the ECO alone.
 Release 1.1 waits for a clean run of the current commit and
 `signoff run --release` on the changed top (`runs/lane_hold.rst`).
 

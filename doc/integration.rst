@@ -9,9 +9,10 @@ gives what you need for that. The ports and registers are described in the
 Roach-TSC interface document, and the figures here come from the release
 run named in the README.
 
-Release 1.1, which is not released yet (see the README), will be release
-1.0's top with change 1, the lane hold, made as an ECO: the same tiles,
-SRAMs, pins, outline and power grid, with 130 cells added in the west band. Its register map is the Roach-TSC interface
+Release 1.1 (see the README) is release 1.0's top with change 1, the lane
+hold, made as an ECO: the same tiles, SRAMs, pins, outline and power grid,
+with 130 cells added in the west band. Integrate release 1.1's changed top.
+Its register map is the Roach-TSC interface
 document as the lane hold patch leaves it (``make lane-hold-src`` writes it
 to ``build/lane_hold/src/doc/interface.rst``). It differs from release 1.0
 in two registers:
@@ -326,6 +327,7 @@ Mask registers' clock                        five pad buffers in series ahead of
                                              (0.7 ps from their neighbours at SS,
                                              run lane-hold-2)
 DRC of the ECO region                        sign-off's draws are not aimed at the 130
-                                             new cells; the default draw passed on
-                                             lane-hold-1's layout
+                                             new cells; the default draw and seeds 2
+                                             and 3 passed on the released layout
+                                             (make-signoff-11)
 ===========================================  ==========================================

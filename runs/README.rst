@@ -389,3 +389,23 @@ are given once global and detailed routing have run.
      - 0 routing violations; drc 0 beyond the stock rules and lvs pass on both tops
      - changed top 29,398 cells, 437 mm of wire
      - ``lane_hold.rst``
+   * - make-signoff-11
+     - both and the changed top
+     - ``make signoff`` with ``--record`` on a clean clone of commit 24617bc beside the shared lock, with an empty build folder, 15,526 s, every part passed: release 1.0's levels and the changed top byte for byte as in make-signoff-10, SIGNOFF PASS at the tile (27 checks), release 1.0's top (29) and the changed top (30), lock compared in each; netlist simulations, layout checks and views pass on both tops; the release 1.1 run
+     - +5.1 (both tops, extracted)
+     - 0
+     - +17.0 (FF +6.3), both tops
+     - 0
+     - 0 routing violations; drc 0 beyond the stock rules and lvs pass on both tops
+     - changed top 29,398 cells, 437 mm of wire; 130 cells added, 932 nets rerouted
+     - ``release.rst``, ``lane_hold.rst``
+   * - lane-hold-draws
+     - roach_tsc (changed)
+     - ``signoff run --only drc --seed 2`` and ``--seed 3`` (4 threads each, nice 19) on make-signoff-10's changed top GDS, the same bytes as make-signoff-11's
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 beyond the stock rules in each draw (137,133 and 136,524 stock markers)
+     - 372 windows a draw
+     - ``lane_hold.rst``, ``release.rst``

@@ -185,11 +185,79 @@ would have drawn them:
 
 .. image:: roach_tsc/lane_hold_region.png
 
-Not finished: the DRC draws with ``--seed 2`` and ``--seed 3`` on the
-changed top (192 of 744 windows run by 05:04) and
+Not finished in make-signoff-10: the DRC draws with ``--seed 2`` and
+``--seed 3`` on the changed top (192 of 744 windows run by 05:04) and
 ``signoff run --release`` on it, which had passed 20 checks when the
 kernel killed one of its Python processes for memory beside the layout
-checks. Neither counts. make-signoff-10 does not stand as the release 1.1
-run, since its ECO part failed; release 1.1 needs a clean run of the
-current commit, then ``--release`` and the two further DRC draws on its
-changed top.
+checks. Neither counts, and make-signoff-10 does not stand as the release
+1.1 run, since its ECO part failed.
+
+Run make-signoff-11: release 1.1
+--------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` on a clean clone of commit
+24617bc beside the shared lock, with an empty build folder, ran every part
+and ended ``make signoff: 15526 s, failed: none``. The ECO ran alone on 14
+threads (2,146 s for the part, 2,106 s for the stage, its detailed route
+1,788 s at 921, 21, 11 and 0 violations) and wrote the same GDS, DEF, ODB
+and netlist as make-signoff-10 byte for byte. The changed top's sign-off
+part::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 220 s
+  PASS  equiv        6 of 6 items passed, 594 s
+  PASS  drc          3 of 3 items passed, 2568 s
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS roach_tsc-lane-hold: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with ``cells_added 130``, ``cells_removed 0``, ``cells_resized 0``,
+``cells_moved 0`` and ``nets_rerouted 932`` among the frozen check's
+figures. Release 1.0's top against the changed top, both from this run
+(sign-off, its layout checks and its draws; release 1.0's further draws
+are make-signoff-9's, on the same GDS):
+
+==============================  ======================  ======================
+Figure                          Release 1.0 top         Changed top
+==============================  ======================  ======================
+setup func, SS / TT / FF        +5.12 / +163.3 /        +5.12 / +163.1 /
+                                +233.0 ps               +232.9 ps
+hold func, SS / TT / FF         +16.96 / +11.20 /       +16.96 / +11.20 /
+                                +6.29 ps                +6.29 ps
+setup shift, SS / FF            +7.192 / +7.323 ns      +7.191 / +7.323 ns
+hold shift, SS / FF             +16.96 / +6.29 ps       +16.96 / +6.29 ps
+flat timing, func setup SS,     +5.1 / +6.3 ps          +5.1 / +6.3 ps
+hold FF
+mean dac_clk arrival, SS        544.0 ps                544.2 ps
+clock skew (sign-off)           46.3 ps                 46.2 ps
+port skew (sign-off)            27.6 ps                 27.8 ps
+clock slew, worst (TT)          24.3 ps                 27.1 ps
+port registers of both levels   20.3 / 14.5 ps          20.3 / 14.6 ps
+(check-clock), SS / FF
+insertion, latest tile          562.0 ps                562.0 ps
+register at SS
+skew over the tiles'            35.0 / 24.2 / 19.1 ps   35.0 / 24.2 / 19.1 ps
+registers, SS / TT / FF
+IR drop, VDD / VSS              2.27% / 2.12%           2.27% / 2.12%
+summed with the tile            2.52% / 2.34%           2.52% / 2.34%
+power (TT, workload)            255.15 mW               255.17 mW
+SLVT share of the top           3.81%                   3.79%
+placed cells                    29,268                  29,398
+DRC, default draw               0 (137,852 stock)       0 (137,768 stock)
+DRC, ``--seed 2``               0 (137,196 stock)       0 (137,133 stock)
+DRC, ``--seed 3``               0 (136,447 stock)       0 (136,524 stock)
+LVS                             clean, 0 of 30,330      clean, 0 of 30,460
+                                nets open               nets open
+wire                            435,558 um              437,150 um
+run time                        top part 4,918 s        ECO part 2,146 s
+==============================  ======================  ======================
+
+The changed top's two further DRC draws ran at nice 19, 4 threads each,
+beside this run's tile and top parts, on make-signoff-10's changed top GDS,
+whose SHA-256 (abe88b1c8d2b979a...) equals this run's; each took about an
+hour. The draws may overlap, and the overlap was not counted.
+
+``signoff run signoff/roach_tsc_lane_hold.toml --release -j 14`` on this
+run's changed top, into its own ``--out`` folder, gave SIGNOFF PASS with
+31 checks passed in 2,085 s, the record check among them (21 of 21
+figures). Release 1.1 is commit 24617bc (``runs/release.rst``).
+

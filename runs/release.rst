@@ -1,5 +1,117 @@
+Roach-TSC releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 of Roach-TSC is commit 24617bc: release 1.0's tile and top,
+rebuilt byte for byte, and the changed top, which is release 1.0's top with
+change 1 (the lane hold) made as an ECO. Run make-signoff-11 built it with
+``make signoff SIGNOFF_RECORD=--record`` on a clean clone of that commit
+placed beside the shared lock, so that sign-off compared the lock, with an
+empty build folder, on 2026-12-27, in 15,526 s, and every part passed:
+
+======================  ========  ==============================================
+Part                    Time      Result
+======================  ========  ==============================================
+tile                    1,870 s   synthesis to GDS, LEF and Liberty at SS, TT,
+                                  FF
+tile sign-off           383 s     SIGNOFF PASS, 27 checks (lock among them)
+top                     4,918 s   synthesis to GDS (detailed route 3,383 s)
+lane hold ECO           2,146 s   the patched copy of the sources, its
+                                  synthesis and patch logic, the ECO on the
+                                  top (detailed route 1,788 s), GDS and
+                                  pictures
+netlist sims            587 s     release 1.0's top: scan shift through all 21
+                                  chains, four-state reset, latency per lane:
+                                  pass
+top sign-off            2,377 s   release 1.0's top: SIGNOFF PASS, 29 checks
+                                  (lock among them)
+changed netlist sims    496 s     the changed top: the same three, chain 17
+                                  1,173 flops: pass
+changed top sign-off    2,605 s   SIGNOFF PASS, 30 checks (lock, frozen and
+                                  goals among them)
+layout checks           429 s     release 1.0's top: SLVT, outline, bank
+                                  slices, summed IR, clock, flat timing: pass
+changed layout checks   459 s     the same on the changed top: pass
+views                   350 s     every view of both levels; the top's
+                                  Liberty within 4.5 ps of its routed
+                                  timing on 17 arcs: pass
+changed views           372 s     the changed top's views; its Liberty within
+                                  4.5 ps on the same 17 arcs: pass
+======================  ========  ==============================================
+
+The parts ran one after another, save that each sign-off ran beside its
+level's netlist simulations (and the tile's beside the top's build). The
+figures stand in the README's table and in ``runs/signoff.csv``, which the
+run's ``--record`` wrote; release 1.0's rows in it did not change, and the
+changed top's (``roach_tsc-lane-hold``) are new. ``signoff/pending`` is
+empty.
+
+Byte for byte
+~~~~~~~~~~~~~
+
+SHA-256 of the run's layouts, first 16 hexadecimal digits:
+
+===============================  ================  =============================
+File                             make-signoff-11   Equal to
+===============================  ================  =============================
+tile ``6_final.gds``             2dca18abf7e6654b  make-signoff-9 and -10
+top ``6_final.gds``              236a7733dd2d0853  make-signoff-9 and -10
+top ``6_final.def``              3d6b20d034059419  make-signoff-9 and -10
+changed top ``6_final.gds``      abe88b1c8d2b979a  make-signoff-10
+changed top ``6_final.def``      7488c8bd15e507c0  make-signoff-10
+changed top ``6_final.odb``      cca798acd8a12f3f  make-signoff-10
+===============================  ================  =============================
+
+The changed top's SPEF differs from make-signoff-10's only in its
+``*DATE`` line. Release 1.0 therefore still builds from this checkout,
+and the ECO is deterministic on 14 threads.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/roach_tsc_lane_hold.toml --release -j 14 --out
+build/signoff/lane_hold_release`` on the run's changed top, alone on the
+machine after the run, gave SIGNOFF PASS with 31 checks passed in
+2,085 s, lock, frozen, goals and the record check among them (21 of 21
+figures within 2% of ``runs/signoff.csv``)::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 217 s
+  PASS  drc          3 of 3 items passed, 2082 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS roach_tsc-lane-hold: 31 passed; not applicable: antenna, rebuilt, faults
+
+The whole log is ``runs/roach_tsc/lane_hold_release_summary.txt``; the
+three sign-off runs of make-signoff-11 are ``signoff_summary.txt`` in
+``runs/farrow_tile`` and ``runs/roach_tsc``, and
+``runs/roach_tsc/lane_hold_signoff_summary.txt``. Sign-off's release bars
+do not read the project's own scripts, which passed in the run above.
+
+Two further DRC draws on the changed top, each with its own ``--out``:
+``signoff run signoff/roach_tsc_lane_hold.toml --only drc --seed 2 -j 4``
+and ``--seed 3``. They ran at nice 19 beside this run's tile and top parts,
+on make-signoff-10's changed top GDS, whose SHA-256 equals this run's
+(abe88b1c8d2b979a above), so they judge the released layout:
+
+============  =======  ==========  =============  ========
+Draw          Windows  Violations  Stock markers  Time
+============  =======  ==========  =============  ========
+default       372      0           137,768        2,568 s
+``--seed 2``  372      0           137,133        3,606 s
+``--seed 3``  372      0           136,524        3,601 s
+============  =======  ==========  =============  ========
+
+Each draw runs the deck on 372 of the die's 1,860 windows; the stock
+markers lie in the 18 rules that stock blocks break too, which sign-off
+does not judge. The tile and release 1.0's top did not get a new
+``--release`` run: their databases equal make-signoff-9's, on which it
+passed (Release 1.0 below).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Roach-TSC is commit cf28fd4. Run make-signoff-9 built it
 with ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of that
@@ -25,7 +137,7 @@ The figures stand in the README's table and in ``runs/signoff.csv``, which
 the run's ``--record`` wrote. ``signoff/pending`` is empty.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 On the same databases, each into its own ``--out`` folder:
 
@@ -41,7 +153,7 @@ runs the lock check on the repository. Sign-off's release bars do not read
 the project's own scripts, which passed in the run above.
 
 Bank slice report
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make check-banks`` in the release run
 (``build/layout_checks/banks/reports/slices.rpt``, generated by
@@ -62,7 +174,7 @@ Bank slice report
   output                 12                     0.000
 
 Commits after the release
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The commits after cf28fd4 change records, documents and the README, and
 one script out of the build chain: ``flow/roach_tsc/corner_report.tcl``

@@ -30,3 +30,22 @@ roach_tsc,setup_slack_ns,0.005118
 roach_tsc,synth_cells,16966
 roach_tsc,timed_endpoints,22723
 roach_tsc,wire_length_um,435558
+roach_tsc-lane-hold,bench_correlation_cycles,1024
+roach_tsc-lane-hold,bench_cycles,17693
+roach_tsc-lane-hold,bench_latency_cycles,12
+roach_tsc-lane-hold,bench_power_window_end_ns,9377
+roach_tsc-lane-hold,bench_power_window_start_ns,1005
+roach_tsc-lane-hold,bench_samples_per_cycle,16
+roach_tsc-lane-hold,cell_area_um2,3903.77
+roach_tsc-lane-hold,core_area_um2,174242
+roach_tsc-lane-hold,die_area_um2,181961
+roach_tsc-lane-hold,excepted_endpoints,15774
+roach_tsc-lane-hold,exceptions,20
+roach_tsc-lane-hold,hold_slack_ns,0.006292
+roach_tsc-lane-hold,max_delays_ns,28.934
+roach_tsc-lane-hold,period_ns,0.889
+roach_tsc-lane-hold,power_mw,255.17
+roach_tsc-lane-hold,setup_slack_ns,0.005117
+roach_tsc-lane-hold,synth_cells,17361
+roach_tsc-lane-hold,timed_endpoints,22806
+roach_tsc-lane-hold,wire_length_um,437150

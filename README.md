@@ -8,7 +8,7 @@ register file) moves each lane's delay word. The block is built on ASAP7 at
 1.125 GHz at the SS corner (0.63 V, 100 C). The tile is hardened once and
 placed sixteen times.
 
-![Release 1.0 top from its GDS: tiles blue, SRAMs orange, the top's own cells green, supply mesh dimmed (run make-signoff-10, the same GDS as make-signoff-9)](runs/roach_tsc/roach_tsc_overview.png)
+![Release 1.1's changed top from its GDS: tiles blue, SRAMs orange, the top's own cells green, supply mesh dimmed (run make-signoff-11)](runs/roach_tsc/roach_tsc_lane_hold_overview.png)
 
 The plan is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes (views, placement, clocks, port
@@ -18,57 +18,59 @@ timing, resets, test, power and known weaknesses) are in
 
 ## Status
 
-Release 1.0 is commit cf28fd4. Run make-signoff-9, `make signoff` with
-`SIGNOFF_RECORD=--record` on a clean clone of that commit from an empty
-build folder, built both levels in 8,728 s: both give SIGNOFF
-PASS, and every own script passes. `signoff run --release` gives SIGNOFF
-PASS on both levels' databases of that run. `signoff/pending` is empty.
-The commits after cf28fd4 change records, documents, this README and one
-report script outside the build chain (`runs/release.rst`). The margins
-are thin (top setup +5.1 ps at SS, hold +6.3 ps at FF; tile setup
-+3.0 ps), and the SRAM figures are estimates from a typical-only model:
-the integration notes list these and the other known weaknesses.
+Release 1.1 is commit 24617bc: release 1.0's tile and top, and the changed
+top, which carries change 1, the lane hold (LMS_HOLD at 0x0030, ID revision
+1), made as an ECO on release 1.0's top. The changed top is the block to
+integrate; its views come from `make lane-hold-views`. Run make-signoff-11,
+`make signoff` with `SIGNOFF_RECORD=--record` on a clean clone of that
+commit beside the shared lock, from an empty build folder, built all three
+in 15,526 s: the tile, release 1.0's top and the changed top each give
+SIGNOFF PASS with the lock compared, and every own script passes on each.
+Release 1.0's databases came out byte for byte as in make-signoff-9, so
+release 1.0 (commit cf28fd4) still builds from this checkout. `signoff run
+--release` on the changed top gives SIGNOFF PASS (31 checks, the record
+check among them). Two further DRC draws on the changed top's GDS (seeds 2
+and 3) show 0 violations. `signoff/pending` is empty (`runs/release.rst`).
 
-Change 1, the lane hold (LMS_HOLD at 0x0030, ID revision 1), is made as an
-ECO on release 1.0's top and is not released yet. The RTL, model,
-testbench and specification changes are the patch `eco/lane_hold.patch`,
-which `make lane-hold-src` applies to a copy of the sources; the ECO stage
-is `make lane-hold` and the changed top's sign-off configuration
-`signoff/roach_tsc_lane_hold.toml`. Run make-signoff-10, a clean
-`make signoff` of commit f738394 with the lock compared, rebuilt release
-1.0 byte for byte with SIGNOFF PASS at the tile (27 checks) and the top
-(29). Its ECO part ran out of memory beside the top's sign-off, so that
-run does not stand as release 1.1, though its changed-top sign-off part ran
-the ECO again alone and gave SIGNOFF PASS with 30 checks, every slack
-within 1 ps of release 1.0's; `make signoff` now runs the ECO alone.
-Release 1.1 waits for a clean run of the current commit and
-`signoff run --release` on the changed top (`runs/lane_hold.rst`).
+The change is the patch `eco/lane_hold.patch` (RTL, model, testbench and
+specification), which `make lane-hold-src` applies to a copy of the
+sources; the ECO stage is `make lane-hold` and the changed top's sign-off
+configuration `signoff/roach_tsc_lane_hold.toml`, which adds a frozen
+table against release 1.0's final top and goals on the change's size. It
+added 130 cells, removed, resized and moved none, and rerouted 932 nets
+(`runs/lane_hold.rst`). The commits after 24617bc change records, documents
+and this README. The margins are thin (top setup +5.1 ps at SS, hold
++6.3 ps at FF; tile setup +3.0 ps), and the SRAM figures are estimates
+from a typical-only model: the integration notes list these and the other
+known weaknesses.
 
-| Target | Specification | Run make-signoff-9 | State |
+| Target | Specification | Run make-signoff-11 (release 1.1) | State |
 |---|---|---|---|
 | Samples per cycle | 16 | 16 | closed |
-| Latency, every lane | at most 17, equal | 12 on every lane (RTL and final netlist) | closed |
+| Latency, every lane | at most 17, equal | 12 on every lane (RTL and final netlists of both tops) | closed |
 | Correlation pass | 1,024 cycles | 1,024 | closed |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with `--release`, 27 | closed |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock compared) | closed |
 | Tile setup and hold | 0 or more | setup +3.0 ps (SS), +100.8 (TT), +151.9 (FF); hold +30.3 (SS), +16.4 (TT), +8.4 ps (FF) | closed |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, 29 | closed |
-| Top setup and hold | 0 or more | setup func +5.1 ps (SS), +163.3 (TT), +233.0 (FF), shift +7.19 ns; hold +17.0 (SS), +11.2 (TT), +6.3 ps (FF) in both modes | closed |
-| Flat timing of the hierarchy | 0 or more | func setup +5.1 ps (SS), hold +6.3 ps (FF); shift hold +6.3 ps (FF) | closed |
-| DRC, LVS | clean | tile 0 violations, LVS clean; top 0 beyond the stock rules on 372 of 1,860 windows and on two further draws, LVS clean (metal traced to the cells' pins, no ASAP7 device deck) | closed |
-| IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.25% and 0.23%, top 2.27% and 2.12%, summed 2.52% (VDD) and 2.34% (VSS), on the sustained workload | closed |
-| Power (TT, workload) | none | tile 11.8 mW, top 255.2 mW (SRAMs and their 3 mW are estimates) | figure |
-| Insertion delay at SS | at most 595 ps, latest tile register without derate | 562.0 ps (590.1 ps with the 5% late derate) | closed |
-| Skew over all tiles' registers | at most 100 ps | 35.0 ps (SS), 24.2 (TT), 19.1 (FF) | closed |
-| Port registers of both levels | within 30 ps of their mean, SS and FF | 20.3 ps (SS), 14.5 ps (FF) | closed |
-| Sign-off's port skew | at most 44.45 ps | 27.6 ps | closed |
-| Scan shift | every chain | 20 chains at the top and 1 in the tile, 0 errors on the final netlists | closed |
+| Top sign-off | SIGNOFF PASS | release 1.0's top SIGNOFF PASS, 29 checks; changed top SIGNOFF PASS, 30 checks (frozen and goals among them), with `--release` 31; lock compared in each | closed |
+| Lane hold function | the change's tests | model 81 tests, sequencer bench, top bench `+test=hold` (9 runs in all) on RTL, synthesized and final netlists | closed |
+| Size of the change | at most 135 cells added, 0 removed, resized or moved, 1,100 nets rerouted | 130 added; 0 removed, 0 resized, 0 moved; 932 nets rerouted | closed |
+| Top setup and hold | 0 or more | both tops: setup func +5.1 ps (SS), +163.1 (TT), +232.9 (FF), shift +7.19 ns; hold +17.0 (SS), +11.2 (TT), +6.3 ps (FF) in both modes (changed top; release 1.0's within 0.2 ps) | closed |
+| Flat timing of the hierarchy | 0 or more | both tops: func setup +5.1 ps (SS), hold +6.3 ps (FF); shift hold +6.3 ps (FF) | closed |
+| DRC, LVS | clean | tile 0 violations, LVS clean; both tops 0 beyond the stock rules on 372 of 1,860 windows, the changed top also on two further draws, LVS clean (metal traced to the cells' pins, no ASAP7 device deck) | closed |
+| IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.25% and 0.23%, both tops 2.27% and 2.12%, summed 2.52% (VDD) and 2.34% (VSS), on the sustained workload | closed |
+| Power (TT, workload) | none | tile 11.8 mW, both tops 255.2 mW (SRAMs and their 3 mW are estimates) | figure |
+| Insertion delay at SS | at most 595 ps, latest tile register without derate | both tops 562.0 ps (590.1 ps with the 5% late derate) | closed |
+| Skew over all tiles' registers | at most 100 ps | both tops 35.0 ps (SS), 24.2 (TT), 19.1 (FF) | closed |
+| Port registers of both levels | within 30 ps of their mean, SS and FF | 20.3 ps (SS), 14.5 ps (FF); changed top 20.3, 14.6 ps | closed |
+| Sign-off's port skew | at most 44.45 ps | 27.6 ps; changed top 27.8 ps | closed |
+| Scan shift | every chain | 20 chains at the top and 1 in the tile, 0 errors on the final netlists of both tops (the changed top's chain 17 1,173 flops) | closed |
 | Starting utilization | tile 58%, top 52% | 58.0%, 52.3% | closed |
 | Outline | tile 5,160 um2, top 182,000 um2 | tile 51.084 x 100.98 um (5,158.5 um2), top 597.456 x 304.56 um (181,961 um2) | closed |
 | Slice displacement | at most 1.5 um per bank | 0.0 um | closed |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.5% | closed |
-| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 93% and 95% | closed |
-| SLVT share | at most 35% | tile 8.45%, top 3.81%, whole block 8.13% of 420,916 cells | closed |
-| Hand-off views | every view of both levels | `make views`; the top's Liberty within 4.5 ps of its routed timing on 17 port arcs at SS and FF (5 ps allowed) | closed |
+| Coverage | 90% of lines and branches | tile 100% and 100%, both tops 99.8% and 99.5% | closed |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, both tops 93% and 95% | closed |
+| SLVT share | at most 35% | tile 8.45%, top 3.81%, whole block 8.13% of 420,916 cells; changed top 3.79%, whole block 8.13% of 421,046 | closed |
+| Hand-off views | every view of both levels | `make views` and `make lane-hold-views`; each top's Liberty within 4.5 ps of its routed timing on 17 port arcs at SS and FF (5 ps allowed) | closed |
 | Hold ECO stage | converges on the routed top | 46 buffers routed to 0 violations on make-signoff-8's top, sign-off's drc, lvs, routing, slack and clocks pass on the result (run top-eco-3); out of the chain | closed |
 
 RTL freeze is declared: an RTL change needs a reason from a report, a

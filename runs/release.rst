@@ -106,7 +106,8 @@ default       372      0           137,768        2,568 s
 
 Each draw runs the deck on 372 of the die's 1,860 windows; the stock
 markers lie in the 18 rules that stock blocks break too, which sign-off
-does not judge. The tile and release 1.0's top did not get a new
+does not judge. The draws may overlap, and the overlap was not counted.
+The tile and release 1.0's top did not get a new
 ``--release`` run: their databases equal make-signoff-9's, on which it
 passed (Release 1.0 below).
 

@@ -324,19 +324,19 @@ early-top: $(EARLY_TILE_VIEWS)/farrow_tile.lef
 test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile early-top lane-hold-test
 	@echo "CI steps passed"
 
-# Sign-off of both levels and the changed top
+# Sign-off of release 1.2
 # Every part runs even when an earlier one fails, so that one run lists all
 # misses. The recipe fails at the end if any part failed. Parts that do not
 # depend on each other run side by side, each into its own log under
-# build/signoff/parts: the tile's sign-off beside the top's build, then the
-# lane hold ECO alone, then each top's sign-off beside its netlist
-# simulations, and last the layout checks and the hand-off views of both
-# tops. The ECO's detailed route (26 GB) runs alone: beside the top's
-# sign-off and netlist simulations it ran out of memory (run
-# make-signoff-10). Thread counts are pinned so
-# that the run repeats: the top builds on 8 threads and routes on 14, as in
-# run exp-clock3, and each sign-off run takes the cores that the part beside
-# it leaves.
+# build/signoff/parts. Releases 1.0 and 1.1 are built first and compared
+# with their released layouts, since the recovery ECOs start from them; the
+# tile's sizing runs beside the top's build and the recovered tile's
+# sign-off beside the top's sizing. Every detailed route of an ECO runs
+# alone: the lane hold ECO's (26 GB) ran out of memory beside a sign-off
+# run (make-signoff-10). Thread counts are pinned so that the run repeats:
+# the top builds on 8 threads and routes on 14, as in run exp-clock3, and
+# each sign-off run takes the cores that the part beside it leaves.
+# Releases 1.0 and 1.1 are signed off by make signoff-release-1-1.
 
 SIGNOFF_LOG := build/signoff/make_signoff.log
 SIGNOFF_PARTS_LOG := build/signoff/parts
@@ -346,7 +346,7 @@ SIGNOFF_SIDE_CORES ?= 7
 SIGNOFF_SIM_THREADS ?= 4
 SIGNOFF_ECO_THREADS ?= 14
 
-.PHONY: signoff tile-signoff top-signoff
+.PHONY: signoff signoff-release-1-1 tile-signoff top-signoff
 
 tile-signoff: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/farrow_tile.lef
 	$(SIGNOFF) run signoff/farrow_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/farrow_tile
@@ -354,9 +354,8 @@ tile-signoff: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/farrow_tile.lef
 top-signoff: $(TOP_BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/roach_tsc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/roach_tsc
 
-signoff:
-	@mkdir -p $(SIGNOFF_PARTS_LOG)
-	@start=$$(date +%s); failed=$(SIGNOFF_PARTS_LOG)/failed; : > $$failed; \
+SIGNOFF_START = mkdir -p $(SIGNOFF_PARTS_LOG); \
+	start=$$(date +%s); failed=$(SIGNOFF_PARTS_LOG)/failed; : > $$failed; \
 	part() { \
 	  name=$$1; shift; log=$(SIGNOFF_PARTS_LOG)/$$name.log; \
 	  echo "== make signoff: $$name started at $$(date -u +%H:%M:%S), log $$log"; \
@@ -365,7 +364,37 @@ signoff:
 	  else \
 	    echo "== make signoff: $$name FAILED at $$(date -u +%H:%M:%S)"; tail -n 5 $$log; echo $$name >> $$failed; \
 	  fi; \
-	}; \
+	}
+SIGNOFF_END = seconds=$$(( $$(date +%s) - start )); \
+	failed_parts=$$(tr '\n' ' ' < $$failed); \
+	echo "make $@: $$seconds s, failed: $${failed_parts:-none}" | tee -a $(SIGNOFF_LOG); \
+	test -z "$$failed_parts"
+
+signoff:
+	@$(SIGNOFF_START); \
+	part tile tile; \
+	part release-check-tile release-check RELEASE_CHECK=$(TILE_BUILD)/; \
+	part power-tile-size power-tile-size POWER_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
+	part top top TOP_THREADS=$(SIGNOFF_TOP_THREADS) TOP_ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS); \
+	wait $$side; \
+	part lane-hold lane-hold LANE_HOLD_THREADS=$(SIGNOFF_ECO_THREADS) LANE_HOLD_ROUTE_THREADS=$(SIGNOFF_ECO_THREADS); \
+	part release-check release-check; \
+	part power-tile power-tile POWER_THREADS=$(SIGNOFF_ECO_THREADS); \
+	part power-tile-signoff power-tile-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - 1 )) & side=$$!; \
+	part power-top-size power-top-size POWER_THREADS=1; \
+	wait $$side; \
+	part power-top power-top POWER_THREADS=$(SIGNOFF_ECO_THREADS) POWER_ROUTE_THREADS=$(SIGNOFF_ECO_THREADS); \
+	part power-sim-checks power-sim-checks SIM_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
+	part power-top-signoff power-top-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - $(SIGNOFF_SIM_THREADS) )); \
+	wait $$side; \
+	part power-own-logic power-own-logic; \
+	part power-layout-checks power-layout-checks; \
+	part power-views power-views; \
+	$(SIGNOFF_END)
+
+# Sign-off of releases 1.0 and 1.1, as make-signoff-11 ran it
+signoff-release-1-1:
+	@$(SIGNOFF_START); \
 	part tile tile; \
 	part tile-signoff tile-signoff SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) & side=$$!; \
 	part top top TOP_THREADS=$(SIGNOFF_TOP_THREADS) TOP_ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS); \
@@ -381,7 +410,4 @@ signoff:
 	part lane-hold-layout-checks lane-hold-layout-checks; \
 	part views views check-views; \
 	part lane-hold-views lane-hold-views; \
-	seconds=$$(( $$(date +%s) - start )); \
-	failed_parts=$$(tr '\n' ' ' < $$failed); \
-	echo "make signoff: $$seconds s, failed: $${failed_parts:-none}" | tee -a $(SIGNOFF_LOG); \
-	test -z "$$failed_parts"
+	$(SIGNOFF_END)

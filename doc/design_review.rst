@@ -257,3 +257,69 @@ run record (runs/lane_hold.rst).
        at SS, 137 registers below the touched leaf re-timed); sign-off
        ``clocks`` and ``slack``; ``make check-clock`` on the changed top;
        sequencer bench (the mask is stable from U to U + 24)
+
+Change 2 review
+---------------
+
+The plan of change 2 (power recovery, ECOs on release 1.0's tile and
+release 1.1's top) carries four findings. The recovery is described in the
+power recovery run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - Counting the SRAMs at 24 mW makes the top's own logic 41.8 mW and a
+       top goal of 229.6 mW, which needs 40% of the top's own logic, or
+       75% if the tiles save only 7%.
+     - The targets are set per part: tile 10.65 mW, the top's own logic
+       14.85 mW and the top 234.6 mW, with the SRAMs counted as sign-off
+       counts them (Liberty power plus 3 mW each).
+     - ``[[goal]]`` rows on ``power_mw`` in ``signoff/farrow_tile_power.toml``
+       and ``signoff/roach_tsc_power.toml``; ``make power-breakdown`` with
+       ``POWER_OWN_LOGIC_MW=14.85`` (16.57 mW on release 1.1, run
+       power-breakdown-1)
+   * - P2
+     - medium
+     - RVT views in the shared platform settings change an input of every
+       stage of release 1.0, so ``make signoff`` rebuilds releases 1.0 and
+       1.1 differently and the ECOs start from layouts that were never
+       released.
+     - RVT is read only by the recovery stages (``eco/power_*.tcl``) and
+       merged only into their GDS (``mk/power.mk``). ``flow/common`` and
+       the release stages are unchanged.
+     - not run yet: the comparison of the rebuilt release 1.0 and 1.1
+       databases with the released hashes in ``make signoff``
+   * - P3
+     - medium
+     - Swapping the SLVT trims back or shrinking a pad on a port-register
+       branch moves the west observation registers 13 to 20 ps late at SS
+       and costs the +6.3 ps FF hold path more than 1 ps.
+     - The recovery changes only BUFx16f pads inside chains that clock no
+       port register, matched at the chain's end within 1 ps at SS and FF,
+       and within 0.3 ps in the direction that would shorten a path with
+       less than 12 ps of hold (FF) or setup (SS) slack. The port-register
+       chains, their SLVT trims and the lane hold gate's pads stay as
+       released.
+     - ``eco/power_pads.tcl`` log (run power-top-1); sign-off ``frozen``
+       and ``slack`` on the recovered top; ``make check-clock`` (port
+       registers of both levels within 30 ps of their mean)
+   * - P4
+     - medium
+     - Downsized tile leaf buffers add 20 ps at SS, the latest tile
+       register moves from 562 to 582 ps, every check passes and the DAC
+       retiming stage loses 20 ps.
+     - The clock cells of both levels are kept as released, apart from the
+       pads of P3. The clock check compares the earliest, mean and latest
+       tile register and the port registers' mean of each level at SS, TT
+       and FF with release 1.1's figures and fails beyond 3 ps.
+     - ``tests/layout/clock_summary.py --reference
+       tests/layout/clock_release_1_1.tsv`` (figures of make-signoff-11),
+       seen to fail on a reference moved by 4.4 ps

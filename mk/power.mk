@@ -14,16 +14,20 @@ POWER_ROUTE_THREADS ?= 14
 POWER_RVT_LEF := $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 POWER_RVT_GDS := $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds
 POWER_TILE_ENV := env TILE_THREADS=$(POWER_THREADS) ECO_BUILD_DIR=$(POWER_TILE_BUILD)
-POWER_TILE_VIEW_ENV := $(POWER_TILE_ENV) RELEASE_SCRIPT=$(TILE_FLOW)/abstract.tcl
+POWER_OPENROAD := eco/power_openroad.sh
+POWER_TILE_VIEW_ENV := env TILE_THREADS=$(POWER_THREADS) RECOVERED_TILE_BUILD=$(POWER_TILE_BUILD)
 POWER_TOP_ENV := env TOP_THREADS=$(POWER_THREADS) TOP_ROUTE_THREADS=$(POWER_ROUTE_THREADS) \
   TILE_VIEWS=$(POWER_TILE_BUILD) START_BUILD_DIR=$(LANE_HOLD_BUILD) ECO_BUILD_DIR=$(POWER_TOP_BUILD)
 POWER_TILE_CONFIG := signoff/farrow_tile_power.toml
 POWER_TOP_CONFIG := signoff/roach_tsc_power.toml
 
-.PHONY: power-tile power-tile-views power-top power-tile-signoff power-top-signoff power-breakdown
+.PHONY: power-tile-size power-tile power-tile-views power-top-size power-top power-tile-signoff power-top-signoff \
+  power-breakdown power-what-if
 
+power-tile-size: $(POWER_TILE_BUILD)/6_sized.odb
 power-tile: $(POWER_TILE_BUILD)/6_final.gds power-tile-views
 power-tile-views: $(POWER_TILE_BUILD)/farrow_tile.lef
+power-top-size: $(POWER_TOP_BUILD)/6_sized.odb
 power-top: $(POWER_TOP_BUILD)/6_final.gds
 
 # Stage inputs by content
@@ -34,7 +38,7 @@ $(POWER_STAMPS)/tile_route.hash: $(POWER_STAMPS)/tile_size.hash FORCE
 $(POWER_STAMPS)/tile_gds.hash: $(POWER_STAMPS)/tile_route.hash FORCE
 	@$(STAMP) $@ $< flow/common/gds.py flow/common/gds_picture.py
 $(POWER_STAMPS)/tile_views.hash: $(POWER_STAMPS)/tile_route.hash FORCE
-	@$(STAMP) $@ $< eco/power_release_script.tcl $(TILE_FLOW)/abstract.tcl $(TILE_SDC) $(TILE_COMMON)
+	@$(STAMP) $@ $< eco/power_release_script.tcl eco/power_openroad.sh $(TILE_FLOW)/abstract.tcl $(TILE_SDC) $(TILE_COMMON)
 
 # Size the released tile down by slack, then route the resized cells' nets
 $(POWER_TILE_BUILD)/6_sized.odb: $(POWER_STAMPS)/tile_size.hash | $(TILE_BUILD)/6_final.odb
@@ -56,8 +60,33 @@ $(POWER_TILE_BUILD)/farrow_tile.lef $(foreach corner,$(TILE_CORNERS),$(POWER_TIL
     $(POWER_STAMPS)/tile_views.hash | $(POWER_TILE_BUILD)/6_final.odb
 	@for corner in $(TILE_CORNERS); do \
 	  $(RUN) power-tile-abstract-$$corner $(POWER_LOGS)/tile_abstract_$$corner.log $(POWER_TILE_VIEW_ENV) TILE_CORNER=$$corner \
-	    $(OPENROAD) -exit eco/power_release_script.tcl || exit 1; \
+	    $(POWER_OPENROAD) -exit $(TILE_FLOW)/abstract.tcl || exit 1; \
 	done
+
+# Top stage inputs by content
+$(POWER_STAMPS)/top_size.hash: $(LANE_HOLD_STAMPS)/eco.hash $(POWER_TILE_BUILD)/farrow_tile_SS.lib FORCE
+	@$(STAMP) $@ $< $(foreach corner,SS FF,$(POWER_TILE_BUILD)/farrow_tile_$(corner).lib) eco/power_top_size.tcl \
+	  eco/power_sizing.tcl eco/power_pads.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
+$(POWER_STAMPS)/top_route.hash: $(POWER_STAMPS)/top_size.hash FORCE
+	@$(STAMP) $@ $< eco/power_top_route.tcl eco/power_sizing.tcl flow/common/fill.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
+$(POWER_STAMPS)/top_gds.hash: $(POWER_STAMPS)/top_route.hash $(POWER_TILE_BUILD)/6_final.gds FORCE
+	@$(STAMP) $@ $< $(POWER_TILE_BUILD)/6_final.gds flow/common/gds.py flow/common/gds_picture.py
+
+# Lighten the pads and size the changed top down, then route again
+$(POWER_TOP_BUILD)/6_sized.odb: $(POWER_STAMPS)/top_size.hash | $(LANE_HOLD_BUILD)/6_final.odb
+	@$(RUN) power-top-size $(POWER_LOGS)/top_size.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_size.tcl
+
+# The detailed route runs alone: the lane hold ECO's ran out of memory beside a sign-off run.
+$(POWER_TOP_BUILD)/6_final.odb: $(POWER_STAMPS)/top_route.hash | $(POWER_TOP_BUILD)/6_sized.odb
+	@$(RUN) power-top-route $(POWER_LOGS)/top_route.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_route.tcl
+
+$(POWER_TOP_BUILD)/6_final.gds: $(POWER_STAMPS)/top_gds.hash | $(POWER_TOP_BUILD)/6_final.odb
+	@$(RUN) power-top-gds $(POWER_LOGS)/top_gds.log klayout -b -r flow/common/gds.py -rd design=roach_tsc \
+	  -rd def_file=$(POWER_TOP_BUILD)/6_final.def -rd out=$@ \
+	  -rd lefs="$(ASAP7_LEFS) $(POWER_RVT_LEF) $(POWER_TILE_BUILD)/farrow_tile.lef $(ASAP7)/lef/fakeram_256x64.lef" \
+	  -rd gds="$(ASAP7_GDS) $(POWER_RVT_GDS) $(POWER_TILE_BUILD)/6_final.gds" -rd allow_empty=fakeram_256x64
+	@$(RUN) power-top-gds-picture $(POWER_LOGS)/top_gds_picture.log klayout -b -r flow/common/gds_picture.py \
+	  -rd gds=$@ -rd out=$(POWER_TOP_BUILD)/reports/roach_tsc_routed.png -rd width=800
 
 # Sign off the recovered tile
 power-tile-signoff: $(POWER_TILE_BUILD)/6_final.gds $(POWER_TILE_BUILD)/farrow_tile.lef
@@ -90,3 +119,73 @@ power-what-if:
 	  2>&1 | tee $(POWER_BREAKDOWN_OUT)/farrow_tile_what_if.log | grep '^WHAT_IF'
 	env WHAT_IF_RUN=$(POWER_BREAKDOWN_TOP) WHAT_IF_TOP=roach_tsc $(STA) -no_splash -exit flow/power/what_if.tcl \
 	  2>&1 | tee $(POWER_BREAKDOWN_OUT)/roach_tsc_what_if.log | grep '^WHAT_IF'
+
+# Compare the rebuilt releases 1.0 and 1.1 with their released layouts
+# The recovery stages start from these databases, so a rebuild that differs
+# by a byte stops the run before them.
+RELEASE_HASHES := runs/release_hashes.sha256
+RELEASED_LAYOUTS := $(foreach build,$(TILE_BUILD) $(TOP_BUILD) $(LANE_HOLD_BUILD),$(addprefix $(build)/6_final,.odb .gds .def))
+RELEASE_CHECK ?= build/
+.PHONY: release-check release-hashes
+release-check:
+	@echo "== released layouts under $(RELEASE_CHECK) against $(RELEASE_HASHES)"
+	@grep -v '^#' $(RELEASE_HASHES) | grep -F ' $(RELEASE_CHECK)' | sha256sum --strict -c -
+
+# Write the released layouts' hashes (run once, on a release run's build)
+release-hashes:
+	@(echo "# Generated by make release-hashes from run $(RELEASE_RUN) (releases 1.0 and 1.1): SHA-256 of the released layouts"; \
+	  sha256sum $(RELEASED_LAYOUTS)) > $(RELEASE_HASHES)
+
+# Sign off the recovered top and hold its own logic to the target
+# The own-logic figure comes from the breakdown of the top's sign-off run.
+POWER_OWN_TARGET_MW := 14.85
+power-top-signoff: $(POWER_TOP_BUILD)/6_final.gds
+	$(SIGNOFF) run $(POWER_TOP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/roach_tsc_power
+
+.PHONY: power-own-logic power-sim-checks power-layout-checks power-views
+power-own-logic:
+	@$(MAKE) --no-print-directory power-breakdown POWER_BREAKDOWN_TILE=build/signoff/farrow_tile_power \
+	  POWER_BREAKDOWN_TOP=build/signoff/roach_tsc_power POWER_BREAKDOWN_OUT=build/power/breakdown_recovered \
+	  TILE_VIEWS=$(POWER_TILE_BUILD) POWER_OWN_LOGIC_MW=$(POWER_OWN_TARGET_MW)
+
+# Run the own checks on the recovered levels
+# The clock check also holds the arrivals to release 1.1's within 3 ps.
+power-sim-checks:
+	@$(MAKE) --no-print-directory check-scan-tile check-scan-top check-xprop check-latency \
+	  SIM_TILE_NETLIST=$(POWER_TILE_BUILD)/6_final.v SIM_TOP_NETLIST=$(POWER_TOP_BUILD)/6_final.v SIM_BUILD=build/netlist_sims_power
+
+power-layout-checks:
+	@$(MAKE) --no-print-directory layout-checks LAYOUT_TOP=build/signoff/roach_tsc_power LAYOUT_TILE=build/signoff/farrow_tile_power \
+	  LAYOUT_TOP_DB=$(POWER_TOP_BUILD)/6_final.odb LAYOUT_TILE_DB=$(POWER_TILE_BUILD)/6_final.odb \
+	  LAYOUT_OUT=build/layout_checks_power CLOCK_ARGS="--reference tests/layout/clock_release_1_1.tsv"
+
+power-views:
+	@RECOVERED_TILE_BUILD=$(POWER_TILE_BUILD) $(MAKE) --no-print-directory views check-views OPENROAD=$(POWER_OPENROAD) \
+	  TILE_BUILD=$(POWER_TILE_BUILD) TILE_VIEWS=$(POWER_TILE_BUILD) TOP_BUILD=$(POWER_TOP_BUILD) VIEWS=build/views_power
+
+# Pictures of the recovered levels with the changed cells marked
+.PHONY: power-pictures power-drc-windows
+power-pictures: $(POWER_TILE_BUILD)/6_final.odb $(POWER_TOP_BUILD)/6_final.odb
+	@$(RUN) power-tile-picture-boxes $(POWER_LOGS)/tile_picture_boxes.log $(OPENROAD) -python -exit eco/power_picture.py \
+	  boxes $(POWER_TILE_BUILD)/6_final.odb $(POWER_TILE_BUILD)/reports/recovery_boxes.tsv \
+	  $(POWER_TILE_BUILD)/reports/power_tile_sizing.tsv
+	@$(RUN) power-tile-picture $(POWER_LOGS)/tile_picture.log $(PYTHON_EXE) eco/power_picture.py draw \
+	  $(POWER_TILE_BUILD)/reports/recovery_boxes.tsv $(POWER_TILE_BUILD)/reports/farrow_tile_recovery.png \
+	  --title "farrow_tile, power recovery" --width 300
+	@$(RUN) power-top-picture-boxes $(POWER_LOGS)/top_picture_boxes.log $(OPENROAD) -python -exit eco/power_picture.py \
+	  boxes $(POWER_TOP_BUILD)/6_final.odb $(POWER_TOP_BUILD)/reports/recovery_boxes.tsv \
+	  $(POWER_TOP_BUILD)/reports/power_top_sizing.tsv $(POWER_TOP_BUILD)/reports/power_top_pad_cells.tsv
+	@$(RUN) power-top-picture $(POWER_LOGS)/top_picture.log $(PYTHON_EXE) eco/power_picture.py draw \
+	  $(POWER_TOP_BUILD)/reports/recovery_boxes.tsv $(POWER_TOP_BUILD)/reports/roach_tsc_recovery.png \
+	  --title "roach_tsc, power recovery" --width 800
+
+# Find the DRC windows over the changed cells of release 1.2's top
+# Name further draws (signoff run --only drc --seed N, each with its own
+# --out) in POWER_DRC_DRAWS.
+POWER_DRC_DRAWS ?=
+power-drc-windows: $(POWER_TOP_BUILD)/6_final.odb
+	@mkdir -p build/power
+	$(OPENROAD) -python -exit tests/layout/drc_windows.py cells --start $(LANE_HOLD_BUILD)/6_final.odb \
+	  --final $(POWER_TOP_BUILD)/6_final.odb --out build/power/top_changed_cells.tsv --resized
+	$(PYTHON_EXE) tests/layout/drc_windows.py --drc build/signoff/roach_tsc_power/drc \
+	  $(foreach draw,$(POWER_DRC_DRAWS),--drc $(draw)/drc) --cells build/power/top_changed_cells.tsv --label "change 2"

@@ -23,8 +23,9 @@ set sdc [need_file constraints/roach_tsc.$mode.sdc]
 set session_start [clock seconds]
 
 # Read the corner's cell and SRAM views
+# RVT is read as well, for the layouts of the power recovery.
 puts "FLAT reading the $corner views"
-foreach lib [corner_liberty_files $corner] {
+foreach lib [concat [corner_liberty_files $corner] [liberty_files $corner RVT]] {
   read_liberty $lib
 }
 read_liberty [need_file $lib_dir/fakeram_256x64.lib]

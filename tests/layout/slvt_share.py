@@ -27,9 +27,10 @@ def masters(path):
 
 
 def flavors(counts):
+    # RVT cells, which only the power recovery places, count with the LVT ones
     slvt = sum(n for name, n in counts.items() if name.endswith("_ASAP7_75t_SL"))
-    lvt = sum(n for name, n in counts.items() if name.endswith("_ASAP7_75t_L"))
-    other = {name: n for name, n in counts.items() if not name.endswith(("_ASAP7_75t_SL", "_ASAP7_75t_L"))}
+    lvt = sum(n for name, n in counts.items() if name.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R")))
+    other = {name: n for name, n in counts.items() if not name.endswith(("_ASAP7_75t_SL", "_ASAP7_75t_L", "_ASAP7_75t_R"))}
     return slvt, lvt, other
 
 

@@ -372,24 +372,34 @@ SIGNOFF_END = seconds=$$(( $$(date +%s) - start )); \
 
 signoff:
 	@$(SIGNOFF_START); \
+	released() { \
+	  if grep -q '^release-check' $$failed; then \
+	    echo "== make signoff: $$1 skipped, a released layout differs"; echo $$1 >> $$failed; return 1; \
+	  fi; \
+	}; \
 	part tile tile; \
 	part release-check-tile release-check RELEASE_CHECK=$(TILE_BUILD)/; \
-	part power-tile-size power-tile-size POWER_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
+	if released power-tile-size; then \
+	  part power-tile-size power-tile-size POWER_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
+	fi; \
 	part top top TOP_THREADS=$(SIGNOFF_TOP_THREADS) TOP_ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS); \
-	wait $$side; \
+	wait; \
 	part lane-hold lane-hold LANE_HOLD_THREADS=$(SIGNOFF_ECO_THREADS) LANE_HOLD_ROUTE_THREADS=$(SIGNOFF_ECO_THREADS); \
 	part release-check release-check; \
-	part power-tile power-tile POWER_THREADS=$(SIGNOFF_ECO_THREADS); \
-	part power-tile-signoff power-tile-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - 1 )) & side=$$!; \
-	part power-top-size power-top-size POWER_THREADS=1; \
-	wait $$side; \
-	part power-top power-top POWER_THREADS=$(SIGNOFF_ECO_THREADS) POWER_ROUTE_THREADS=$(SIGNOFF_ECO_THREADS); \
-	part power-sim-checks power-sim-checks SIM_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
-	part power-top-signoff power-top-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - $(SIGNOFF_SIM_THREADS) )); \
-	wait $$side; \
-	part power-own-logic power-own-logic; \
-	part power-layout-checks power-layout-checks; \
-	part power-views power-views; \
+	if released recovery; then \
+	  part power-tile power-tile POWER_THREADS=$(SIGNOFF_ECO_THREADS); \
+	  part power-tile-signoff power-tile-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - 1 )) & side=$$!; \
+	  part power-top-size power-top-size POWER_THREADS=1; \
+	  wait $$side; \
+	  part power-top power-top POWER_THREADS=$(SIGNOFF_ECO_THREADS) POWER_ROUTE_THREADS=$(SIGNOFF_ECO_THREADS); \
+	  part power-sim-checks power-sim-checks SIM_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
+	  part power-top-signoff power-top-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - $(SIGNOFF_SIM_THREADS) )); \
+	  wait $$side; \
+	  part power-own-logic power-own-logic; \
+	  part power-layout-checks power-layout-checks; \
+	  part power-views power-views; \
+	  part power-pictures power-pictures; \
+	fi; \
 	$(SIGNOFF_END)
 
 # Sign-off of releases 1.0 and 1.1, as make-signoff-11 ran it

@@ -12,6 +12,9 @@ run named in the README.
 Release 1.1 (see the README) is release 1.0's top with change 1, the lane
 hold, made as an ECO: the same tiles, SRAMs, pins, outline and power grid,
 with 130 cells added in the west band. Integrate release 1.1's changed top.
+Release 1.2, the same block with less power at the same pins, outline and
+clock arrivals, is in preparation and not released (power recovery run
+record); until it is, nothing in these notes changes.
 Its register map is the Roach-TSC interface
 document as the lane hold patch leaves it (``make lane-hold-src`` writes it
 to ``build/lane_hold/src/doc/interface.rst``). It differs from release 1.0

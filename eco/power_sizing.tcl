@@ -218,7 +218,7 @@ proc endpoint_misses {kind floors floor} {
 # after RVT swaps that a new session and the path search both time as met,
 # so the passes read the worst path instead.
 proc worst_path_slack {delay scene} {
-  set path_end [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] 0]
+  set path_end [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
   return [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
 }
 
@@ -292,6 +292,12 @@ set hold_cell HB1xp67_ASAP7_75t_L
 proc size_down {block frozen table {setup_floor 15.0} {hold_floor 15.0} {thresholds {120 80 55 40 30 22}}} {
   global ladders hold_cell
   build_ladders
+
+  # Hold the slew below sign-off's limit with a margin
+  # The resized drivers' nets are routed again afterwards, and run
+  # power-top-1's new wires took 17 downsized drivers of the tiles'
+  # configuration bus from under the limit to 0.45 ns.
+  set_max_transition [env_or POWER_SLEW_LIMIT 260] [current_design]
   set setup_floors [endpoint_floors setup $setup_floor]
   set hold_floors [endpoint_floors hold $hold_floor]
   puts [format "POWER %d endpoints start below %.0f ps of setup, %d below %.0f ps of hold" \

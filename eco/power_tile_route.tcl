@@ -4,6 +4,7 @@ source flow/common/openroad.tcl
 source flow/farrow_tile/settings.tcl
 source flow/common/fill.tcl
 source eco/power_sizing.tcl
+source eco/power_repair.tcl
 set start [clock seconds]
 set eco_build $::env(ECO_BUILD_DIR)
 set reports $eco_build/reports
@@ -30,8 +31,13 @@ stage_done eco_global_route $start
 set_thread_count $route_threads
 detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 stage_done eco_route $start
+write_db $eco_build/6_routed.odb
 
 # Fill the sites that the smaller cells left
+# The filler placement needs fillers of every flavour that stands in the
+# rows, and RVT cells now stand there too.
+lappend fill_cells FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
 check_antennas -report_file $reports/6_antenna.rpt
 filler_placement $fill_cells
 global_connect
@@ -51,6 +57,13 @@ foreach corner {SS FF} {
 set ::clock_tree_built 1
 read_sdc $func_sdc
 write_sdc $eco_build/6_final.sdc
+
+# Repair the paths that the new wires made short, and write the repaired database
+set frozen [frozen_cells $block]
+repair_setup $block $frozen [env_or POWER_REPAIR_TARGET 5.0] 15.0 $reports/power_tile_repair.tsv
+write_db $eco_build/6_final.odb
+write_def $eco_build/6_final.def
+write_verilog $eco_build/6_final.v
 foreach corner {SS FF} {
   puts [format "POWER %s worst setup slack %.2f ps, worst hold slack %.2f ps" $corner \
     [worst_path_slack max $corner] [worst_path_slack min $corner]]
@@ -58,6 +71,4 @@ foreach corner {SS FF} {
 report_checks -path_delay max -scenes SS -digits 1 > $reports/6_final_timing.rpt
 report_checks -path_delay min -scenes FF -digits 1 >> $reports/6_final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_final_timing.rpt
-report_clock_latency -scenes SS > $reports/6_final_clock.rpt
-report_clock_latency -scenes FF >> $reports/6_final_clock.rpt
 stage_done eco $start

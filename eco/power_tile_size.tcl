@@ -11,7 +11,9 @@ file mkdir $reports
 # Read the released tile with the threshold voltages of the ECO
 # RVT enters here only, so that no stage of release 1.0 reads its views.
 read_db [env_or POWER_START_DB $build/6_final.odb]
-read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+if {[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] eq "NULL"} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 define_corners SS FF
 foreach corner {SS FF} {
   foreach vt {LVT SLVT RVT} {

@@ -4,6 +4,7 @@ source flow/roach_tsc/setup.tcl
 source flow/roach_tsc/layout_settings.tcl
 source flow/common/fill.tcl
 source eco/power_sizing.tcl
+source eco/power_repair.tcl
 set start [clock seconds]
 set eco_build $::env(ECO_BUILD_DIR)
 set reports $eco_build/reports
@@ -41,8 +42,13 @@ foreach pair $ruled_nets {
   $net setNonDefaultRule $rule
 }
 stage_done eco_route $start
+write_db $eco_build/6_routed.odb
 
 # Fill the sites that the smaller cells left
+# The filler placement needs fillers of every flavour that stands in the
+# rows, and RVT cells now stand there too.
+lappend fill_cells FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
 check_antennas -report_file $reports/6_antenna.rpt
 filler_placement $fill_cells
 global_connect
@@ -64,6 +70,13 @@ foreach corner {SS FF} {
 set ::clock_tree_built 1
 read_sdc constraints/roach_tsc.func.sdc
 write_sdc $eco_build/6_final.sdc
+
+# Repair the paths that the new wires made short, and write the repaired database
+set frozen [frozen_cells $block {dac_rst_n ahb_hresetn scan_en test_mode} {clock_pad_lane_hold* lane_hold_hold_*}]
+repair_setup $block $frozen [env_or POWER_REPAIR_TARGET 5.0] 15.0 $reports/power_top_repair.tsv
+write_db $eco_build/6_final.odb
+write_def $eco_build/6_final.def
+write_verilog $eco_build/6_final.v
 foreach corner {SS FF} {
   puts [format "POWER %s worst setup slack %.2f ps, worst hold slack %.2f ps" $corner \
     [worst_path_slack max $corner] [worst_path_slack min $corner]]

@@ -15,7 +15,9 @@ file mkdir $reports
 # RVT enters here only, so that no stage of release 1.0 or 1.1 reads its
 # views.
 read_db $start_build/6_final.odb
-read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+if {[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] eq "NULL"} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 foreach corner {SS FF} {
   foreach lib [liberty_files $corner RVT] {
     read_liberty -corner $corner $lib

@@ -202,3 +202,175 @@ arrive earlier there, and one that launches such a path only later, by
 0.3 ps at most; the same holds the other way round for setup at SS.
 Chains that clock a port register (of the sample, observation and DAC
 ports) keep their pads.
+
+Run power-tile-1
+~~~~~~~~~~~~~~~~
+
+The sizing ran on release 1.0's final tile (make-signoff-11's build) in a
+work area of its own, single-threaded in its timing loop, in 4,003 s over
+18 passes::
+
+  POWER 29707 cells kept as released
+  POWER 21 endpoints start below 15 ps of setup, 225 below 15 ps of hold
+  POWER 18734 cells may change
+  POWER pass 1 above 120 ps: 3296 cells stepped down, 216 taken back, worst setup 3.28 ps SS, hold 8.38 ps FF
+  POWER pass 10 above 40 ps: 2202 cells stepped down, 94 taken back, worst setup 6.70 ps SS, hold 8.38 ps FF
+  POWER pass 16 above 22 ps: 1255 cells stepped down, 523 taken back, worst setup 6.70 ps SS, hold 8.38 ps FF
+  POWER 10662 cells changed in all
+
+5,772 of the changed cells took a smaller drive and 4,890 only a slower
+threshold voltage. The route stage took the wires off 10,857 nets of the
+resized cells and 1,706 more that crossed them on M1 or M2, and the
+detailed route converged in four passes (4,758, 197, 114 and 0 violations,
+1,218 s on 8 threads). On the extracted wires one path missed setup by
+1.3 ps at SS, from ``branch_delay[8]`` through an unchanged INVx1 whose
+rerouted net gave it 143.7 ps of delay to ``horner_1_partial_carry[14]``. The repair at the end of
+the route stage (``eco/power_repair.tcl``) stepped the 47 cells on the four
+paths under 5 ps one threshold voltage faster, which keeps every layout and
+wire::
+
+  POWER repair round 1: 4 paths under 5.0 ps, 47 cells one threshold voltage faster, worst setup 6.05 ps SS, hold 8.45 ps FF
+
+The first route stage ran with the RVT fillers missing from its filler
+list and stopped in the filler placement (DPL-0050, no fillers for RVTN);
+the stage now lists them and writes the routed database before the fill.
+
+Sign-off (``signoff run signoff/farrow_tile_power.toml -j 4``) passed every
+check but goals and record::
+
+  FAIL  goals        4 of 5 items passed, 0 s
+          fail power_mw: 11.019 (at most 10.65)
+  SIGNOFF FAIL farrow_tile-power (not signed off): 27 passed; failed: goals, record; not applicable: macros, antenna, rebuilt, levels, faults
+
+The record check has no rows for ``farrow_tile-power`` in
+``runs/signoff.csv`` until a run with ``--record`` writes them.
+
+===============================  ===============  ===============
+Figure (sign-off)                Release 1.0      power-tile-1
+===============================  ===============  ===============
+Power at TT                      11.835 mW        11.019 mW
+Internal, switching, leakage     5.934, 5.858,    5.565, 5.420,
+                                 0.042 mW         0.033 mW
+Clock network                    1.015 mW         1.016 mW
+Registers                        1.641 mW         1.619 mW
+Combinational                    9.179 mW         8.384 mW
+Setup func SS, TT, FF            +3, +101, +152   +6, +103, +154
+                                 ps               ps
+Hold func SS, TT, FF             +30, +16, +8 ps  +31, +16, +8 ps
+Clock latency, skew              164, 31 ps       164, 31 ps
+Mean register insertion (view)   152.3 ps SS,     152.3 ps SS,
+                                 92.7 ps FF       92.6 ps FF
+IR drop                          0.246%           0.271%
+Cell area                        3,006 um2        2,878 um2
+Cells resized, moved             0, 0             10,690, 0
+Nets rerouted                    0                11,782
+DRC, LVS                         0, clean         0, clean
+===============================  ===============  ===============
+
+The tile saves 0.82 mW (6.9%), short of the 10.65 mW target. The setup
+floor of 15 ps holds most of the logic, whose paths have a few tens of ps
+of slack, and a path may lose only what stands above the floor. The
+rerouted wires moved a single path by more than 15 ps, so the floor cannot
+simply come down without the repair after routing.
+
+Run power-top-1
+~~~~~~~~~~~~~~~
+
+The top's stage ran on release 1.1's changed top (make-signoff-11's
+build) with release 1.0's tile views; the recovered tile differs from them
+by at most 0.2 ps of register insertion and keeps its port logic, and the
+repair and sign-off read the recovered tile's views. The pads came first::
+
+  POWER 139 chain pads swapped for lighter buffers, 53 kept
+  STAGE power_pads done in 498 s
+
+Of the 32 chains, 10 clock port registers and keep their 53 pads: six
+chains of the DAC output's gates, the chains of the three west taps that
+hold port registers (``west_lower_0_0``, ``west_lower_1_0``,
+``west_lower_1_1``) and one chain above 30 port registers of the sample
+input. The other 22 chain ends arrive
+within 1 ps of release 1.1 at SS and FF, and within 0.3 ps in the
+direction that shortens a close path: the largest moves are +0.97 ps at
+SS (chain ``clock_pad_11``) and +0.94 ps at FF (``clock_pad_98``). Then
+the sizing, in 2,334 s over 12 passes::
+
+  POWER 19815 cells may change
+  POWER pass 1 above 80 ps: 16127 cells stepped down, 287 taken back
+  POWER pass 7 above 30 ps: 1009 cells stepped down, 169 taken back
+  POWER pass 12 above 20 ps: 317 cells stepped down, 189 taken back
+  POWER 17359 cells changed in all
+
+The pass lines printed a worst setup slack of -2000.81 ps at SS throughout:
+that is the session's own worst slack figure, which counted endpoints that
+the path search and a new session both time as met. The stage now prints
+the worst path's slack. 7,791 cells took a smaller drive and 9,568 only a
+slower threshold voltage. The route stage took the wires off 12,892 of
+their nets and 2,091 crossing nets, and the detailed route converged in
+five passes (10,126, 611, 335, 13 and 0 violations, 2,808 s on 11
+threads, 27 GB). The first route stage stopped in the filler placement
+like the tile's, after a detailed route of 2,478 s, and ran again. The
+repair then stepped 99 cells on ten paths under 5 ps one threshold voltage
+faster (worst setup 5.93 ps at SS, hold 7.36 ps at FF on the flow's
+extraction).
+
+A first sign-off of that layout failed ``electrical`` on 17 pins:
+downsized inverters of the tiles' configuration bus
+(``tile_driver_inverter_cfg_data_*``) drove their rerouted nets with up
+to 0.447 ns of slew at SS against 0.32 ns. The bus is static in the
+workload, so those cells saved nothing. The repair now also steps the
+driver of every slew miss one threshold voltage faster, which took 18
+cells in two rounds and left no pin over the limit, and the sizing holds
+the slew to 260 ps in its own session. Sign-off was stopped and run again
+on the repaired layout.
+
+DRC windows over the changed cells
+----------------------------------
+
+Sign-off runs the DRC deck on a draw of 10 um windows (372 of the top's
+1,860, 36 of the tile's 66), and ``--seed`` draws others. Its reports do
+not list the windows, but each window's clip (``drc/windowN.gds``) holds
+every shape that touches the window and a 0.6 um margin, so
+``tests/layout/drc_windows.py`` places each clip on the grid by its vias,
+checks the placement against the markers in ``violations.txt``, and
+reports the windows over a list of changed cells (``make
+power-drc-windows`` for release 1.2's top). For release 1.1's 130 added
+cells (the lane hold ECO), from make-signoff-11's default draw and the
+draws of seeds 2 and 3 (run drc-windows-1)::
+
+  WINDOWS change 1 lane hold in draw roach_tsc_lane_hold: 130 of 130 changed cells in 9 of 372 windows (window0, window1, window5, window6, window7, window9, window15, window17, window22)
+  WINDOWS PASS: change 1 lane hold: 130 of 130 changed cells lie in a window of the 3 draws
+
+The seeds drew the same nine windows over the change, because the draw
+favours windows dense in wires, and that region is dense. All three draws
+passed with 0 violations beyond the stock rules, so release 1.1's change
+was checked by the deck in full, though by the same windows three times.
+The check covers the cells only: of the 42 windows under the ECO's region
+with its rerouted wires, the default draw holds 37 and each seed 35.
+
+Run power-tile-2
+~~~~~~~~~~~~~~~~
+
+The second attempt at the tile lowered the setup floor to 8 ps, with the
+repair after routing to catch what the new wires move. It continued from
+power-tile-1's sized database (``POWER_START_DB``) with passes above 25,
+19, 15 and 12 ps, which changed 2,534 more cells in 1,519 s. The route
+stage rerouted the nets of the 6,867 resized cells of both steps, and its
+repair took 684 cells one threshold voltage faster in three rounds (53
+paths under 5 ps after routing, worst setup 1.54 ps before the repair,
+5.07 ps after). Sign-off (``-D build=build/farrow_tile_power2``) gave
+10.873 mW, but failed routing, DRC and electrical::
+
+  fail rule/V1.M2.EN.2: 12495 of 'enclosure of V1 by M2 on one side : 5nm' at (26.68, 22.91) in farrow_tile, (29.78, 20.67) in farrow_tile, (29.78, 24.69) in farrow_tile and 12492 more; stock blocks have none
+  fail rules/Corner_Spacing/M3: 914 in .../farrow_tile_power2/routing/violations.txt
+  fail slew/func/SS: 19 pins over; worst _25670_/B1 0.3214 ns (at most 0.32), _25608_/B1 0.3214 ns (at most 0.32)
+  fail power_mw: 10.873 (at most 10.65)
+
+The detailed router ended with 0 violations of its own, so it worked to
+other rules than the deck's. The continuation read the RVT LEF into a
+database that already held it (ODB-0229, library already exists), which
+is the likely cause; it was not confirmed. The stage now reads the RVT
+LEF only into a database without it. The slew misses are 1.4 ps over the
+limit and come from the missing slew limit in the sizing session, which
+the stage now sets. power-tile-2's layout is therefore not a result, and
+its 10.873 mW shows only what the lower floor saves: 0.146 mW more than
+power-tile-1, still 0.22 mW over the target.

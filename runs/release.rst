@@ -1,6 +1,22 @@
 Roach-TSC releases
 ==================
 
+Rebuilding releases 1.0 and 1.1
+-------------------------------
+
+Release 1.0 is commit cf28fd4 and release 1.1 commit 24617bc. Each builds
+from a clean clone of its commit with ``make signoff``, which in those
+commits builds and signs off the levels of that release. From later
+commits, ``make signoff-release-1-1`` runs the same parts as release 1.1's
+``make signoff`` did (release 1.0's tile and top, and release 1.1's changed
+top, each with its sign-off, netlist simulations, layout checks and views),
+and ``make release-check`` compares the rebuilt layouts (database, GDS and
+DEF of the tile, release 1.0's top and release 1.1's changed top) with the
+SHA-256 figures of make-signoff-11 in ``runs/release_hashes.sha256``. The
+power recovery starts from these databases, so release 1.2's ``make
+signoff`` runs the same comparison before its recovery stages and stops
+there when a layout differs.
+
 Release 1.1
 -----------
 

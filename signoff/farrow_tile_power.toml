@@ -2,10 +2,13 @@ include = "signoff/farrow_tile.limits.toml"
 name = "farrow_tile-power"
 design = "designs/farrow_tile.json"
 
+[vars]
+build = "build/farrow_tile_power"
+
 [files]
 synth = "build/farrow_tile/1_synth.v"
-odb = "build/farrow_tile_power/6_final.odb"
-gds = "build/farrow_tile_power/6_final.gds"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Release 1.0's final tile is the start of the recovery
 [frozen]

@@ -44,6 +44,16 @@ and this README. The margins are thin (top setup +5.1 ps at SS, hold
 from a typical-only model: the integration notes list these and the other
 known weaknesses.
 
+Change 2, the power recovery that is to become release 1.2, is under way
+and not released. Its stages (`make power-tile`, `make power-top`), the
+breakdown of release 1.1's power (`make power-breakdown`) and the first
+attempt at each level are in `runs/power_recovery.rst`. The first attempt
+at the tile passes every sign-off check of its configuration
+(`signoff/farrow_tile_power.toml`) but the power goal: 11.019 mW against
+the 10.65 mW target (release 1.1: 11.835 mW). `make signoff` now builds
+release 1.2 (not yet run in full); `make signoff-release-1-1` runs release
+1.1's sign-off as make-signoff-11 did.
+
 | Target | Specification | Run make-signoff-11 (release 1.1) | State |
 |---|---|---|---|
 | Samples per cycle | 16 | 16 | closed |
@@ -109,7 +119,9 @@ changed design.
 | `make top-eco-vt` | the top's threshold-voltage ECO on the routed database (swaps only, no routing) |
 | `make top-eco` | the top's hold ECO on the routed database: buffers and incremental routing (run top-eco-3; not in the chain) |
 | `make top-corner-report` | the final top's timing one corner and one mode a session, as sign-off reads it |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the own scripts below |
+| `make signoff` | release 1.2: both levels and the lane hold ECO to GDS, the check of releases 1.0 and 1.1 against their hashes, the power recovery of both levels, `signoff run` on the recovered levels, and the own scripts below on them |
+| `make signoff-release-1-1` | release 1.1's sign-off as make-signoff-11 ran it: the tile, release 1.0's top and the changed top, each signed off with its own scripts and views |
+| `make release-check` | the rebuilt layouts of releases 1.0 and 1.1 against `runs/release_hashes.sha256` |
 | `make sim-checks` | scan shift through every chain, four-state reset and latency per lane on the final netlists |
 | `make layout-checks` | flat timing, insertion and skew, SLVT share, outline, bank slices and summed IR drop |
 | `make views`, `make check-views` | hand-off views of both levels in `build/views/`, and the top's Liberty against its routed timing |
@@ -122,13 +134,24 @@ changed design.
 | `make lane-hold-signoff` | `signoff run` on the changed top (`signoff/roach_tsc_lane_hold.toml`) |
 | `make lane-hold-sim-checks`, `make lane-hold-layout-checks`, `make lane-hold-views` | the own scripts and the hand-off views on the changed top |
 | `make lane-hold-test` | the patched copy's model tests, sequencer bench and top bench (part of `make test`) |
+| `make power-breakdown`, `make power-what-if` | power of a sign-off run by group, unit and kind with SS leakage, and the power with every cell swapped, in `build/power/breakdown` |
+| `make power-tile`, `make power-top` | the power recovery ECOs on release 1.0's tile and release 1.1's changed top, in `build/farrow_tile_power` and `build/roach_tsc_power` |
+| `make power-tile-signoff`, `make power-top-signoff`, `make power-own-logic` | `signoff run` on the recovered levels, and the top's own logic against its target |
+| `make power-sim-checks`, `make power-layout-checks`, `make power-views`, `make power-pictures`, `make power-drc-windows` | the own scripts, hand-off views, pictures and DRC window coverage of the recovered levels |
 
 `make signoff` runs its parts in this order, each into its own log under
-`build/signoff/parts/`: the tile to its views; then the tile's sign-off
-(7 cores) beside the top's build (8 threads, detailed routing on 14); then
-the lane hold ECO alone (14 threads); then each top's netlist simulations
-(4 threads) beside its sign-off (the other cores); then the layout checks
-and the hand-off views of both tops.
+`build/signoff/parts/`: the tile to its views and the check of its layout
+against release 1.0's hashes; then the recovered tile's sizing (one
+thread) beside the top's build (8 threads, detailed routing on 14); then
+the lane hold ECO alone (14 threads) and the check of all released
+layouts; then the recovered tile's routing alone, its sign-off beside the
+recovered top's sizing, the recovered top's routing alone, its sign-off
+beside its netlist simulations (4 threads), the top's own logic against
+14.85 mW, the layout checks, the views and the pictures. The recovery
+parts are skipped when a released layout differs.
+`make signoff-release-1-1` runs the parts of release 1.1's run: the tile's
+sign-off beside the top's build, the lane hold ECO, each top's sign-off
+beside its netlist simulations, the layout checks and the views.
 Every part runs even when an earlier one
 fails, the failed parts are listed in `build/signoff/parts/failed`, and the
 recipe fails at the end if any did. The wall time goes to

@@ -295,8 +295,9 @@ power recovery run record.
      - RVT is read only by the recovery stages (``eco/power_*.tcl``) and
        merged only into their GDS (``mk/power.mk``). ``flow/common`` and
        the release stages are unchanged.
-     - not run yet: the comparison of the rebuilt release 1.0 and 1.1
-       databases with the released hashes in ``make signoff``
+     - ``make release-check`` against ``runs/release_hashes.sha256``
+       (make-signoff-11's layouts), seen to fail on a changed hash; not
+       run yet inside a full ``make signoff``
    * - P3
      - medium
      - Swapping the SLVT trims back or shrinking a pad on a port-register
@@ -308,9 +309,11 @@ power recovery run record.
        less than 12 ps of hold (FF) or setup (SS) slack. The port-register
        chains, their SLVT trims and the lane hold gate's pads stay as
        released.
-     - ``eco/power_pads.tcl`` log (run power-top-1); sign-off ``frozen``
-       and ``slack`` on the recovered top; ``make check-clock`` (port
-       registers of both levels within 30 ps of their mean)
+     - run power-top-1: 53 pads of the 10 port-register chains kept, 22
+       chains within 0.97 ps at SS and FF; sign-off ``frozen``, ``slack``
+       (hold +7.4 ps at FF) and ``clocks`` passed; ``make
+       power-layout-checks``, port registers of both levels within 20.2 ps
+       (SS) and 15.5 ps (FF) of their mean
    * - P4
      - medium
      - Downsized tile leaf buffers add 20 ps at SS, the latest tile
@@ -322,4 +325,6 @@ power recovery run record.
        and FF with release 1.1's figures and fails beyond 3 ps.
      - ``tests/layout/clock_summary.py --reference
        tests/layout/clock_release_1_1.tsv`` (figures of make-signoff-11),
-       seen to fail on a reference moved by 4.4 ps
+       seen to fail on a reference moved by 4.4 ps; ``make
+       power-layout-checks`` on runs power-tile-1 and power-top-1: every
+       figure within 0.8 ps

@@ -68,6 +68,21 @@ proc frozen_cells {block {broadcast_ports {rst_n scan_en test_mode scan_in}} {ex
   foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
     dict set frozen [get_full_name $cell] port
   }
+
+  # Logic to and from the tiles' pins
+  # Run power-top-1 met the tiles' timing views and missed flat timing by
+  # 25.9 ps on a path into a tile's run input, whose broadcast tree it had
+  # slowed. Paths into and out of the tiles are therefore kept too.
+  set block_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == farrow_tile" *] \
+                    -filter "direction == input || direction == output"]
+  if {[llength $block_pins]} {
+    foreach cell [get_fanin -to $block_pins -flat -only_cells] {
+      dict set frozen [get_full_name $cell] block
+    }
+    foreach cell [get_fanout -from $block_pins -flat -only_cells] {
+      dict set frozen [get_full_name $cell] block
+    }
+  }
   foreach name $broadcast_ports {
     set port [get_ports -quiet $name]
     if {![llength $port]} {

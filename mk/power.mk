@@ -164,8 +164,9 @@ power-views:
 	  TILE_BUILD=$(POWER_TILE_BUILD) TILE_VIEWS=$(POWER_TILE_BUILD) TOP_BUILD=$(POWER_TOP_BUILD) VIEWS=build/views_power
 
 # Pictures of the recovered levels with the changed cells marked
+# These read the finished databases and start no stage.
 .PHONY: power-pictures power-drc-windows
-power-pictures: $(POWER_TILE_BUILD)/6_final.odb $(POWER_TOP_BUILD)/6_final.odb
+power-pictures:
 	@$(RUN) power-tile-picture-boxes $(POWER_LOGS)/tile_picture_boxes.log $(OPENROAD) -python -exit eco/power_picture.py \
 	  boxes $(POWER_TILE_BUILD)/6_final.odb $(POWER_TILE_BUILD)/reports/recovery_boxes.tsv \
 	  $(POWER_TILE_BUILD)/reports/power_tile_sizing.tsv
@@ -183,7 +184,7 @@ power-pictures: $(POWER_TILE_BUILD)/6_final.odb $(POWER_TOP_BUILD)/6_final.odb
 # Name further draws (signoff run --only drc --seed N, each with its own
 # --out) in POWER_DRC_DRAWS.
 POWER_DRC_DRAWS ?=
-power-drc-windows: $(POWER_TOP_BUILD)/6_final.odb
+power-drc-windows:
 	@mkdir -p build/power
 	$(OPENROAD) -python -exit tests/layout/drc_windows.py cells --start $(LANE_HOLD_BUILD)/6_final.odb \
 	  --final $(POWER_TOP_BUILD)/6_final.odb --out build/power/top_changed_cells.tsv --resized

@@ -409,3 +409,33 @@ are given once global and detailed routing have run.
      - 0 beyond the stock rules in each draw (137,133 and 136,524 stock markers)
      - 372 windows a draw
      - ``lane_hold.rst``, ``release.rst``
+   * - power-tile-1
+     - farrow_tile (recovered)
+     - the tile's power recovery on make-signoff-11's tile: sizing by slack (15 ps floor), reroute, repair of 47 cells; sign-off passes all but the power goal (11.019 mW against 10.65) and record
+     - +6 (extracted)
+     - 0
+     - +31 (FF +8)
+     - 0
+     - 0 routing violations; drc 0 beyond the stock rules, lvs pass
+     - 10,690 cells resized, 11,782 nets rerouted
+     - ``power_recovery.rst``
+   * - power-tile-2
+     - farrow_tile (recovered)
+     - power-tile-1's sizing continued with an 8 ps floor; 10.873 mW, but routing, drc and electrical fail (not a result)
+     - +5 (extracted)
+     - 0
+     - +31 (FF +8)
+     - 0
+     - 12,495 V1.M2.EN.2 markers and corner spacing on M2 to M4
+     - 12,106 cells resized, 22,045 nets rerouted
+     - ``power_recovery.rst``
+   * - power-top-1
+     - roach_tsc (recovered)
+     - the top's power recovery on make-signoff-11's changed top: 139 lighter clock pads, sizing by slack, reroute, repair of 99 cells for setup and 18 for slew; sign-off passes all but macros, levels, goals (240.55 mW against 234.6) and record; own logic 15.00 mW; flat timing -25.9 ps at SS
+     - +5.9 (extracted), flat -25.9
+     - -916.9 (flat)
+     - +18.4 (FF +7.4)
+     - 0
+     - 0 routing violations; drc 0 beyond the stock rules, lvs pass
+     - 17,480 cells resized, 14,206 nets rerouted
+     - ``power_recovery.rst``

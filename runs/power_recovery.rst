@@ -347,6 +347,19 @@ was checked by the deck in full, though by the same windows three times.
 The check covers the cells only: of the 42 windows under the ECO's region
 with its rerouted wires, the default draw holds 37 and each seed 35.
 
+For power-top-1's 17,480 resized cells (``make power-drc-windows``, the
+cells listed against release 1.1's changed top), the default draw of its
+sign-off covered most of them, since they spread over the whole west band
+and the north and south rows::
+
+  WINDOWS change 2 in draw roach_tsc_power: 16495 of 17480 changed cells in 190 of 372 windows (window0, window1, ...)
+  WINDOWS PASS: change 2: 16495 of 17480 changed cells lie in a window of the 1 draw
+
+985 cells, mostly the tiles' broadcast tree buffers in the channels, lie
+in no drawn window. No further seeds were drawn for the recovered top, and
+the tile's windows (36 of 66 in power-tile-1's draw) were not compared
+with its changed cells.
+
 Run power-tile-2
 ~~~~~~~~~~~~~~~~
 
@@ -374,3 +387,123 @@ limit and come from the missing slew limit in the sizing session, which
 the stage now sets. power-tile-2's layout is therefore not a result, and
 its 10.873 mW shows only what the lower floor saves: 0.146 mW more than
 power-tile-1, still 0.22 mW over the target.
+
+Sign-off of power-top-1 (``signoff run signoff/roach_tsc_power.toml -j 9``,
+with the tile of power-tile-1) passed 27 checks, frozen, slack,
+electrical, clocks, DRC and LVS among them, and failed four::
+
+  FAIL  macros       10 of 11 items passed, 457 s
+          fail lef/farrow_tile: 2 differences from the LEF that the layout was made with: the obstructions on RVTN, the obstructions on RVTP
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail farrow_tile: build/signoff/farrow_tile_power/report.json says FAIL
+  FAIL  goals        7 of 8 items passed, 0 s
+          fail power_mw: 240.55 (at most 234.6)
+  SIGNOFF FAIL roach_tsc-power (not signed off): 27 passed; failed: macros, levels, goals, record; not applicable: antenna, rebuilt, faults
+
+The top's database still holds release 1.0's tile abstract, which the
+recovered tile's abstract extends by obstructions on the RVT implant
+layers; the stage must carry the new abstract into the database. The
+levels check fails because the tile's own run fails its power goal, and
+the record check has no rows for the new configuration yet.
+``make power-own-logic`` on the two runs (run power-breakdown-2)::
+
+  OWN_LOGIC_MW 15.00
+  FAIL: the top's own logic is 15.00 mW, over --max-own-mw 14.85
+
+=============================  ===============  ===============
+Group of the top's own logic   Release 1.1      power-top-1
+=============================  ===============  ===============
+Clock network                  7.551 mW         6.849 mW
+Registers                      2.138 mW         2.089 mW
+Sample bus repeaters           1.948 mW         1.855 mW
+sample_out repeaters           0.424 mW         0.273 mW
+Hold buffers                   1.071 mW         1.054 mW
+Other repeaters                2.695 mW         2.223 mW
+Combinational logic            0.738 mW         0.650 mW
+Own logic                      16.57 mW         15.00 mW
+=============================  ===============  ===============
+
+===============================  ===============  ===============
+Figure (sign-off)                Release 1.1      power-top-1
+===============================  ===============  ===============
+Top power at TT                  255.17 mW        240.55 mW
+Clock power                      7.551 mW         6.849 mW
+Setup func SS, TT, FF            +5.1, +163.1,    +5.9, +162.4,
+                                 +232.9 ps        +232.5 ps
+Hold func SS, TT, FF             +17.0, +11.2,    +18.4, +12.5,
+                                 +6.3 ps          +7.4 ps
+Shift setup SS, hold FF          +7.19 ns,        +7.18 ns,
+                                 +6.3 ps          +7.4 ps
+Clock latency, skew, port skew   544.2, 46.2,     545.1, 47.3,
+                                 27.8 ps          27.7 ps
+Clock slew                       27.1 ps          27.4 ps
+IR drop                          2.27%            2.12%
+Cell area                        3,904 um2        3,647 um2
+Cells resized, moved             0, 0             17,480, 0
+Nets rerouted                    932              14,206
+DRC, LVS                         0, clean         0, clean
+===============================  ===============  ===============
+
+The own scripts on the two levels (``make power-layout-checks``) passed
+the SLVT share (top 3.29%, tile 7.40%, whole block 7.11%), the outline,
+the bank slices, the summed IR drop (2.389% VDD, 2.194% VSS) and the
+clock check with release 1.1's figures as reference, which held every
+arrival within 0.8 ps::
+
+  CLOCK pass: SS tile flops latest 549.7 ps, -0.1 ps from the reference, at most 3 ps
+  CLOCK pass: SS port registers of the top mean 535.4 ps, +0.8 ps from the reference, at most 3 ps
+  CLOCK pass: FF port registers of the top mean 363.7 ps, +0.4 ps from the reference, at most 3 ps
+  CLOCK PASS: insertion delay, skew and port register arrival met
+
+Flat timing failed at SS::
+
+  FLAT func SS setup WNS -25.9 ps TNS -916.9 ps, hold WNS 18.4 ps TNS 0.0 ps
+  FLAT worst max path capture.sample_enable$_SDFFE_PN1P_/QN to lane[14].tile/stage_gate[8].gate.gate/ENA, slack -25.9 ps
+
+The sizing had stepped the wire repeaters and the broadcast tree of
+``capture.sample_enable`` to RVT, and its last BUFx2 drives the tiles'
+``run`` pins with 244 ps of slew. The tiles' timing views passed those
+paths at the top, and release 1.1's flat timing had +5.1 ps. The stage now
+keeps every cell between the top's registers and the tiles' pins, as it
+keeps the port logic. FF and shift mode passed (hold +7.4 ps at FF).
+
+The pads saved 0.70 mW of the clock network and the sizing 0.87 mW of the
+rest, 1.57 mW in all against the 0.8 and 0.5 mW expected and the 1.72 mW
+that the target needs. The hold buffers hardly moved (the hold floors
+kept most of them), and their swap to HB1xp67 is the next lever.
+
+Next attempts
+-------------
+
+Two attempts are left at each level before a target stays listed. Run
+power-top-2 ran the top's sizing again with the hold buffers allowed to
+step to HB1xp67 (a study of the hold buffers found 0.48 mW in that swap
+with every endpoint's slack kept, on 5,920 of the 6,002 buffers). It
+swapped 3,820 of them and changed 17,302 cells in all; on the release's
+wires the what-if puts its own logic 0.10 mW below power-top-1's sizing,
+about 14.9 mW, which is still short. It was not routed. The levers left,
+from the breakdown:
+
+- the hold buffers that the floors held back, and HB1xp67 in RVT;
+- the 311 BUFx4 pads inside the same chains, matched as the BUFx16f ones;
+- at the tile, a lower floor behind the repair after routing (power-tile-2
+  reached 10.873 mW with 8 ps), and RVT twins of registers with setup to
+  spare.
+
+What failed or went unchecked
+-----------------------------
+
+- Neither level meets its power target, so neither configuration gives
+  SIGNOFF PASS, and release 1.2 does not exist yet. ``make signoff`` in
+  its new form, the release hash check inside it and ``signoff run
+  --release`` on the recovered levels have not been run.
+- The sizing's floor check charges only the cells on a falling path: one
+  to four endpoints per pass stayed under their floors (``POWER pass N: M
+  endpoints still below their setup floor``), most likely through side
+  loads whose RVT twins have more input capacitance. By how much, the log
+  does not say; sign-off's setup slack came out above release 1.1's at
+  both levels.
+- The sizing took 4,003 s at the tile and 2,334 s at the top, single
+  threaded; ``make signoff`` hides the tile's beside the top's build.
+- The hand-off views of the recovered levels and their netlist
+  simulations were not run.

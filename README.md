@@ -30,7 +30,8 @@ Release 1.0's databases came out byte for byte as in make-signoff-9, so
 release 1.0 (commit cf28fd4) still builds from this checkout. `signoff run
 --release` on the changed top gives SIGNOFF PASS (31 checks, the record
 check among them). Two further DRC draws on the changed top's GDS (seeds 2
-and 3) show 0 violations. `signoff/pending` is empty (`runs/release.rst`).
+and 3) show 0 violations. No row of `signoff/pending` names release 1.1's
+configurations (`runs/release.rst`).
 
 The change is the patch `eco/lane_hold.patch` (RTL, model, testbench and
 specification), which `make lane-hold-src` applies to a copy of the
@@ -47,10 +48,15 @@ known weaknesses.
 Change 2, the power recovery that is to become release 1.2, is under way
 and not released. Its stages (`make power-tile`, `make power-top`), the
 breakdown of release 1.1's power (`make power-breakdown`) and the first
-attempt at each level are in `runs/power_recovery.rst`. The first attempt
-at the tile passes every sign-off check of its configuration
+attempts are in `runs/power_recovery.rst`. The first attempt at the tile
+passes every sign-off check of its configuration
 (`signoff/farrow_tile_power.toml`) but the power goal: 11.019 mW against
-the 10.65 mW target (release 1.1: 11.835 mW). `make signoff` now builds
+the 10.65 mW target (release 1.1: 11.835 mW). The first attempt at the top
+gives 240.55 mW against 234.6 mW (release 1.1: 255.17 mW), its own logic
+15.00 mW against 14.85 mW, and fails flat timing by 25.9 ps at SS and the
+sign-off checks of the tile's abstract, levels, goals and record; the
+clock arrivals stay within 0.8 ps of release 1.1's. These misses are
+listed in `signoff/pending`. `make signoff` now builds
 release 1.2 (not yet run in full); `make signoff-release-1-1` runs release
 1.1's sign-off as make-signoff-11 did.
 

@@ -38,6 +38,15 @@ runs (run power-breakdown-1). Its groups add up to sign-off's ``power_mw``
 at both levels to within 0.0001 mW. Cells that reach several units share
 their power evenly between them.
 
+The whole reports are ``runs/farrow_tile/power_breakdown_release_1_1.txt``
+and ``runs/roach_tsc/power_breakdown_release_1_1.txt``. Their check lines::
+
+  SUM groups 11.8345 mW, sign-off power_mw 11.8345 mW, difference +0.0000 mW
+  SUM groups 255.1701 mW, sign-off power_mw 255.1701 mW, difference -0.0000 mW
+  OWN top 255.170 - 16 x 11.8345 (tiles) - 49.251 (SRAMs with added power) mW
+  OWN_LOGIC_MW 16.57
+  LEAKAGE own logic TT 0.0686 mW, SS 100 C 0.5105 mW
+
 Tile, 11.835 mW:
 
 ===================  ======  ========  =========  =======  =======  ==========

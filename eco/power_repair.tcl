@@ -49,7 +49,18 @@ proc repair_setup {block frozen setup_target hold_floor table} {
       if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
         continue
       }
-      set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+      # A miss at an output port is charged to the net's driver too
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin]} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+      } elseif {[llength [set port [get_ports -quiet $pin_name]]]} {
+        set net [[sta::sta_to_db_port $port] getNet]
+      } else {
+        error "a slew miss at $pin_name, which is no pin or port"
+      }
+      if {$net eq "NULL"} {
+        continue
+      }
       foreach iterm [$net getITerms] {
         set name [[$iterm getInst] getName]
         if {![$iterm isOutputSignal] || [dict exists $frozen $name]} {

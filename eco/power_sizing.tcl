@@ -253,13 +253,19 @@ proc path_cells {path_end with_loads} {
   set cells [dict create]
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {$inst eq "NULL"} {
-      continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      # A port: its net's loads count, and no cell of its own
+      set port [get_ports -quiet [get_full_name $pin]]
+      if {!$with_loads || ![llength $port]} {
+        continue
+      }
+      set net [[sta::sta_to_db_port $port] getNet]
+    } else {
+      dict set cells [[$iterm getInst] getName] 1
+      set net [$iterm getNet]
     }
-    dict set cells [$inst getName] 1
     if {$with_loads} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
       if {$net ne "NULL"} {
         foreach iterm [$net getITerms] {
           dict set cells [[$iterm getInst] getName] 1
@@ -318,13 +324,27 @@ proc size_down {block frozen table {setup_floor 15.0} {hold_floor 15.0} {thresho
   puts [format "POWER %d endpoints start below %.0f ps of setup, %d below %.0f ps of hold" \
     [dict size $setup_floors] $setup_floor [dict size $hold_floors] $hold_floor]
 
+  # Hold buffers in the port logic may step to the delay cell too
+  # At the top, 1,895 of the 2,208 hold buffers that toggle in the workload
+  # lie between the data ports and their registers (0.85 mW of the 1.07 mW
+  # of hold buffers, release 1.1). The step only slows them, so the ports'
+  # hold paths gain and their setup paths are held to the floor below like
+  # any other. The tile keeps its port logic whole, since the top was
+  # closed against its timing view (POWER_PORT_HOLD_BUFFERS unset).
+  set port_hold_buffers [env_or POWER_PORT_HOLD_BUFFERS 0]
+  set hold_only [dict create]
   set candidates {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    set master [[$inst getMaster] getName]
     if {[dict exists $frozen $name]} {
+      if {$port_hold_buffers && [dict get $frozen $name] eq "port" && [regexp {^hold\d} $name]
+          && [string match BUFx2_* $master]} {
+        dict set hold_only $name 1
+        lappend candidates $name
+      }
       continue
     }
-    set master [[$inst getMaster] getName]
     if {[dict exists $ladders $master] && [llength [dict get $ladders $master]]} {
       lappend candidates $name
     } elseif {[regexp {^(lane_hold_)?hold\d} $name] && [string match BUFx2_* $master]} {
@@ -339,9 +359,14 @@ proc size_down {block frozen table {setup_floor 15.0} {hold_floor 15.0} {thresho
     dict set original $name [[[$block findInst $name] getMaster] getName]
     dict set released_slack $name [lindex [cell_slacks $name] 0]
   }
-  set locked [dict create]
+  # A cell taken back stays out for the rest of its threshold only
+  # Run power-tile-1 kept each taken-back cell out for good, and most cells
+  # of the 20 to 40 ps slack bins, which hold the most power, were never
+  # tried again once their neighbours had settled.
   set pass 0
+  set least_kept [env_or POWER_LEAST_KEPT 1]
   foreach threshold $thresholds {
+    set locked [dict create]
     for {set step 1} {$step <= 3} {incr step} {
       incr pass
 
@@ -352,13 +377,19 @@ proc size_down {block frozen table {setup_floor 15.0} {hold_floor 15.0} {thresho
           continue
         }
         lassign [cell_slacks $name] setup hold
-        if {$setup < $threshold || $hold < $hold_floor} {
-          continue
-        }
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
+        set hold_buffer [expr {[regexp {^(lane_hold_)?hold\d} $name] && [string match BUFx2_* $master]}]
+        if {!$hold_buffer && [dict exists $hold_only $name]} {
+          continue
+        }
+        # A hold buffer's step to a delay cell only adds delay, so its
+        # own hold slack does not bar it; the hold check below still runs.
+        if {$setup < $threshold || (!$hold_buffer && $hold < $hold_floor)} {
+          continue
+        }
         set next [lindex [dict get $ladders $master] 0]
-        if {[regexp {^(lane_hold_)?hold\d} $name] && [string match BUFx2_* $master]} {
+        if {$hold_buffer} {
           set next $hold_cell
         }
         if {$next eq ""} {
@@ -415,7 +446,7 @@ proc size_down {block frozen table {setup_floor 15.0} {hold_floor 15.0} {thresho
       puts [format "POWER pass %d: %d slew and %d load misses in the block" $pass $slew_misses $load_misses]
       puts [format "POWER pass %d above %.0f ps: %d cells stepped down, %d taken back, worst setup %.2f ps SS, hold %.2f ps FF" \
         $pass $threshold $tried $undone $ss_setup $ff_hold]
-      if {$tried - $undone == 0} {
+      if {$tried - $undone < $least_kept} {
         break
       }
     }

@@ -5,6 +5,7 @@ source flow/roach_tsc/layout_settings.tcl
 source flow/roach_tsc/clock_tree.tcl
 source eco/power_sizing.tcl
 source eco/power_pads.tcl
+source eco/power_abstract.tcl
 set start [clock seconds]
 set eco_build $::env(ECO_BUILD_DIR)
 set start_build $::env(START_BUILD_DIR)
@@ -18,6 +19,8 @@ read_db $start_build/6_final.odb
 if {[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] eq "NULL"} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 }
+# Take the recovered tile's abstract in
+carry_abstract farrow_tile $tile_views/farrow_tile.lef
 foreach corner {SS FF} {
   foreach lib [liberty_files $corner RVT] {
     read_liberty -corner $corner $lib
@@ -44,6 +47,6 @@ repad_chains $block $reports/power_top_pads.tsv $reports/power_top_pad_cells.tsv
 stage_done power_pads $start
 
 # Size down by slack
-size_down $block $frozen $reports/power_top_sizing.tsv 15.0 15.0 {80 50 30 20}
+size_down $block $frozen $reports/power_top_sizing.tsv [env_or POWER_SETUP_FLOOR 15.0] 15.0 [env_or POWER_THRESHOLDS {80 50 30 20}]
 stage_done power_sizing $start
 write_db $eco_build/6_sized.odb

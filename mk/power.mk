@@ -13,11 +13,23 @@ POWER_THREADS ?= 8
 POWER_ROUTE_THREADS ?= 14
 POWER_RVT_LEF := $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 POWER_RVT_GDS := $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds
-POWER_TILE_ENV := env TILE_THREADS=$(POWER_THREADS) ECO_BUILD_DIR=$(POWER_TILE_BUILD)
+# Sizing settings: the setup floor that a changed cell's paths may fall to
+# (ps, or the released slack where that was lower), the descending slack
+# thresholds above which a cell steps down, and the fewest kept changes
+# that let a threshold take its next step (runs power-tile-3, power-top-2)
+POWER_TILE_FLOOR ?= 5
+POWER_TILE_THRESHOLDS ?= 80 40 25 16 11 7
+POWER_TOP_FLOOR ?= 10
+POWER_TOP_THRESHOLDS ?= 80 50 30 20 14
+POWER_LEAST_KEPT ?= 30
+POWER_TILE_ENV := env TILE_THREADS=$(POWER_THREADS) ECO_BUILD_DIR=$(POWER_TILE_BUILD) POWER_SETUP_FLOOR=$(POWER_TILE_FLOOR) \
+  POWER_THRESHOLDS="$(POWER_TILE_THRESHOLDS)" POWER_LEAST_KEPT=$(POWER_LEAST_KEPT)
 POWER_OPENROAD := eco/power_openroad.sh
 POWER_TILE_VIEW_ENV := env TILE_THREADS=$(POWER_THREADS) RECOVERED_TILE_BUILD=$(POWER_TILE_BUILD)
 POWER_TOP_ENV := env TOP_THREADS=$(POWER_THREADS) TOP_ROUTE_THREADS=$(POWER_ROUTE_THREADS) \
-  TILE_VIEWS=$(POWER_TILE_BUILD) START_BUILD_DIR=$(LANE_HOLD_BUILD) ECO_BUILD_DIR=$(POWER_TOP_BUILD)
+  TILE_VIEWS=$(POWER_TILE_BUILD) START_BUILD_DIR=$(LANE_HOLD_BUILD) ECO_BUILD_DIR=$(POWER_TOP_BUILD) \
+  POWER_SETUP_FLOOR=$(POWER_TOP_FLOOR) POWER_THRESHOLDS="$(POWER_TOP_THRESHOLDS)" POWER_LEAST_KEPT=$(POWER_LEAST_KEPT) \
+  POWER_PORT_HOLD_BUFFERS=1
 POWER_TILE_CONFIG := signoff/farrow_tile_power.toml
 POWER_TOP_CONFIG := signoff/roach_tsc_power.toml
 
@@ -31,8 +43,15 @@ power-top-size: $(POWER_TOP_BUILD)/6_sized.odb
 power-top: $(POWER_TOP_BUILD)/6_final.gds
 
 # Stage inputs by content
-$(POWER_STAMPS)/tile_size.hash: $(TILE_STAMPS)/final.hash FORCE
-	@$(STAMP) $@ $< eco/power_tile_size.tcl eco/power_sizing.tcl $(TILE_SDC) $(TILE_COMMON)
+# The sizing settings count as an input through a file that changes only
+# with them.
+POWER_TILE_SETTINGS := floor $(POWER_TILE_FLOOR) ps, thresholds $(POWER_TILE_THRESHOLDS), least kept $(POWER_LEAST_KEPT)
+POWER_TOP_SETTINGS := floor $(POWER_TOP_FLOOR) ps, thresholds $(POWER_TOP_THRESHOLDS), least kept $(POWER_LEAST_KEPT), hold buffers in the port logic
+$(POWER_STAMPS)/tile_settings.txt $(POWER_STAMPS)/top_settings.txt: $(POWER_STAMPS)/%_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(POWER_$(if $(filter tile,$*),TILE,TOP)_SETTINGS)" | cmp -s - $@ || echo "$(POWER_$(if $(filter tile,$*),TILE,TOP)_SETTINGS)" > $@
+$(POWER_STAMPS)/tile_size.hash: $(TILE_STAMPS)/final.hash $(POWER_STAMPS)/tile_settings.txt FORCE
+	@$(STAMP) $@ $< $(POWER_STAMPS)/tile_settings.txt eco/power_tile_size.tcl eco/power_sizing.tcl $(TILE_SDC) $(TILE_COMMON)
 $(POWER_STAMPS)/tile_route.hash: $(POWER_STAMPS)/tile_size.hash FORCE
 	@$(STAMP) $@ $< eco/power_tile_route.tcl eco/power_sizing.tcl flow/common/fill.tcl $(TILE_SDC) $(TILE_COMMON)
 $(POWER_STAMPS)/tile_gds.hash: $(POWER_STAMPS)/tile_route.hash FORCE
@@ -64,9 +83,9 @@ $(POWER_TILE_BUILD)/farrow_tile.lef $(foreach corner,$(TILE_CORNERS),$(POWER_TIL
 	done
 
 # Top stage inputs by content
-$(POWER_STAMPS)/top_size.hash: $(LANE_HOLD_STAMPS)/eco.hash $(POWER_TILE_BUILD)/farrow_tile_SS.lib FORCE
-	@$(STAMP) $@ $< $(foreach corner,SS FF,$(POWER_TILE_BUILD)/farrow_tile_$(corner).lib) eco/power_top_size.tcl \
-	  eco/power_sizing.tcl eco/power_pads.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
+$(POWER_STAMPS)/top_size.hash: $(LANE_HOLD_STAMPS)/eco.hash $(POWER_TILE_BUILD)/farrow_tile_SS.lib $(POWER_STAMPS)/top_settings.txt FORCE
+	@$(STAMP) $@ $< $(POWER_STAMPS)/top_settings.txt $(foreach corner,SS FF,$(POWER_TILE_BUILD)/farrow_tile_$(corner).lib) $(POWER_TILE_BUILD)/farrow_tile.lef \
+	  eco/power_top_size.tcl eco/power_sizing.tcl eco/power_pads.tcl eco/power_abstract.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
 $(POWER_STAMPS)/top_route.hash: $(POWER_STAMPS)/top_size.hash FORCE
 	@$(STAMP) $@ $< eco/power_top_route.tcl eco/power_sizing.tcl flow/common/fill.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
 $(POWER_STAMPS)/top_gds.hash: $(POWER_STAMPS)/top_route.hash $(POWER_TILE_BUILD)/6_final.gds FORCE
@@ -113,11 +132,17 @@ power-breakdown:
 	  --out $(POWER_BREAKDOWN_OUT)/roach_tsc.txt $(if $(POWER_OWN_LOGIC_MW),--max-own-mw $(POWER_OWN_LOGIC_MW))
 
 # Power of each run's netlist with every cell swapped, for choosing levers
+# Name a route stage's repair table in POWER_WHAT_IF_TILE_REPAIR or
+# POWER_WHAT_IF_TOP_REPAIR to see that repair taken back too.
+POWER_WHAT_IF_TILE_REPAIR ?=
+POWER_WHAT_IF_TOP_REPAIR ?=
 power-what-if:
 	@mkdir -p $(POWER_BREAKDOWN_OUT)
-	env WHAT_IF_RUN=$(POWER_BREAKDOWN_TILE) WHAT_IF_TOP=farrow_tile $(STA) -no_splash -exit flow/power/what_if.tcl \
+	env WHAT_IF_RUN=$(POWER_BREAKDOWN_TILE) WHAT_IF_TOP=farrow_tile WHAT_IF_REPAIR=$(POWER_WHAT_IF_TILE_REPAIR) \
+	  $(STA) -no_splash -exit flow/power/what_if.tcl \
 	  2>&1 | tee $(POWER_BREAKDOWN_OUT)/farrow_tile_what_if.log | grep '^WHAT_IF'
-	env WHAT_IF_RUN=$(POWER_BREAKDOWN_TOP) WHAT_IF_TOP=roach_tsc $(STA) -no_splash -exit flow/power/what_if.tcl \
+	env WHAT_IF_RUN=$(POWER_BREAKDOWN_TOP) WHAT_IF_TOP=roach_tsc WHAT_IF_REPAIR=$(POWER_WHAT_IF_TOP_REPAIR) \
+	  $(STA) -no_splash -exit flow/power/what_if.tcl \
 	  2>&1 | tee $(POWER_BREAKDOWN_OUT)/roach_tsc_what_if.log | grep '^WHAT_IF'
 
 # Compare the rebuilt releases 1.0 and 1.1 with their released layouts

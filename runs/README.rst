@@ -429,6 +429,16 @@ are given once global and detailed routing have run.
      - 12,495 V1.M2.EN.2 markers and corner spacing on M2 to M4
      - 12,106 cells resized, 22,045 nets rerouted
      - ``power_recovery.rst``
+   * - power-tile-3
+     - farrow_tile (recovered)
+     - the tile's power recovery on make-signoff-11's tile: sizing by slack (5 ps floor, cells retried at each threshold), reroute, repair of 1,298 cells; sign-off OPEN, all but the power goal (10.970 mW against 10.65) and record
+     - +4.4 (extracted)
+     - 0
+     - +30.3 (FF +8.3)
+     - 0
+     - 0 routing violations; drc 0 beyond the stock rules, lvs pass
+     - 11,951 cells resized, 12,772 nets rerouted
+     - ``power_recovery.rst``
    * - power-top-1
      - roach_tsc (recovered)
      - the top's power recovery on make-signoff-11's changed top: 139 lighter clock pads, sizing by slack, reroute, repair of 99 cells for setup and 18 for slew; sign-off passes all but macros, levels, goals (240.55 mW against 234.6) and record; own logic 15.00 mW; flat timing -25.9 ps at SS

@@ -481,23 +481,149 @@ rest, 1.57 mW in all against the 0.8 and 0.5 mW expected and the 1.72 mW
 that the target needs. The hold buffers hardly moved (the hold floors
 kept most of them), and their swap to HB1xp67 is the next lever.
 
-Next attempts
--------------
+Attempt 3 at the tile, attempts 2 and 3 at the top
+--------------------------------------------------
 
-Two attempts are left at each level before a target stays listed. Run
-power-top-2 ran the top's sizing again with the hold buffers allowed to
-step to HB1xp67 (a study of the hold buffers found 0.48 mW in that swap
-with every endpoint's slack kept, on 5,920 of the 6,002 buffers). It
-swapped 3,820 of them and changed 17,302 cells in all; on the release's
-wires the what-if puts its own logic 0.10 mW below power-top-1's sizing,
-about 14.9 mW, which is still short. It was not routed. The levers left,
-from the breakdown:
+The causes found in attempt 1 and the changes made for the next runs:
 
-- the hold buffers that the floors held back, and HB1xp67 in RVT;
-- the 311 BUFx4 pads inside the same chains, matched as the BUFx16f ones;
-- at the tile, a lower floor behind the repair after routing (power-tile-2
-  reached 10.873 mW with 8 ps), and RVT twins of registers with setup to
-  spare.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cause in attempt 1
+     - Change
+     - Expected (mW)
+   * - Tile
+     - A cell that went back once was never tried again; of the cells in
+       the 20 to 40 ps slack bins, which hold 4.1 of the 9.05 mW of the
+       cells that may change, only 1,618 of 8,085 changed.
+     - A cell that goes back stays out for the rest of its threshold
+       only. The floor comes down to 5 ps, with passes above 80, 40, 25,
+       16, 11 and 7 ps, and the repair after routing catches what the new
+       wires move.
+     - 0.2 to 0.3 (the 8 ps floor of power-tile-2 gave 0.146 on top of
+       power-tile-1)
+   * - Top
+     - Flat timing missed by 25.9 ps on the tiles' run input.
+     - The logic to and from the tiles' pins is kept (2,531 cells), and
+       the recovered tile's abstract is carried into the database
+       (``eco/power_abstract.tcl``).
+     - -0.24 (the bus repeaters that power-top-1 had sized)
+   * - Top
+     - The hold floors kept the hold buffers, and the 1,988 that toggle in
+       the workload (0.91 of their 1.07 mW) lie in the port logic, which
+       the sizing kept whole.
+     - Hold buffers step to HB1xp67 whatever their own hold slack, also
+       in the top's port logic, where only that step is allowed; the
+       floor comes down to 10 ps, with a last pass above 14 ps.
+     - 0.36
+
+A hold buffer's step to HB1xp67 only adds delay, so the hold paths through
+it gain; its setup paths are held to the floor like any other cell's. The
+tile keeps its port logic whole, hold buffers too, since the top was closed
+against its timing view. The top's port logic sets the top's own timing
+views for chip integration; the step only lowers the setup slack of port
+paths, which sign-off judges against the specification's port budgets.
+
+Run power-tile-3
+~~~~~~~~~~~~~~~~
+
+The sizing ran on release 1.0's final tile in 2,536 s over 18 passes::
+
+  POWER 9 endpoints start below 5 ps of setup, 225 below 15 ps of hold
+  POWER 18734 cells may change
+  POWER pass 1 above 80 ps: 4471 cells stepped down, 265 taken back, worst setup 3.28 ps SS, hold 8.38 ps FF
+  POWER pass 10 above 16 ps: 1477 cells stepped down, 820 taken back, worst setup 5.01 ps SS, hold 8.38 ps FF
+  POWER pass 18 above 7 ps: 945 cells stepped down, 827 taken back, worst setup 4.17 ps SS, hold 8.38 ps FF
+  POWER 11308 cells changed in all
+
+6,606 cells took a smaller drive and 4,702 only a slower threshold
+voltage. On release 1.0's wires the sized netlist drew 10.896 mW
+(power-tile-1's: 11.022 mW). The route stage took the wires off 11,845
+nets of the resized cells and 1,670 crossing nets, and the detailed route
+converged in five passes (4,346, 212, 110, 2 and 0 violations, 902 s on 8
+threads). The repair stopped with an error on its first path from a port
+(the path's port pin has no instance); ``eco/power_sizing.tcl`` and
+``eco/power_repair.tcl`` now take a port's net instead, and the repair
+ran again on the routed database with the same script lines::
+
+  POWER repair round 1: 106 paths under 5.0 ps, 1072 cells one threshold voltage faster, worst setup 2.20 ps SS, hold 8.33 ps FF
+  POWER repair round 2: 25 paths under 5.0 ps, 226 cells one threshold voltage faster, worst setup 4.08 ps SS, hold 8.33 ps FF
+  POWER repair round 3: 9 paths under 5.0 ps, 0 cells one threshold voltage faster, worst setup 4.08 ps SS, hold 8.33 ps FF
+
+Sign-off (``signoff run signoff/farrow_tile_power.toml -j 6``) passed 27
+checks and left goals and record open::
+
+  OPEN  goals        4 of 5 items passed, 0 s
+          fail power_mw: 10.97 (at most 10.65)
+  SIGNOFF OPEN farrow_tile-power (not signed off): 27 passed; open: goals, record; not applicable: macros, antenna, rebuilt, levels, faults
+
+===============================  ===============  ===============  ===============
+Figure (sign-off)                Release 1.0      power-tile-1     power-tile-3
+===============================  ===============  ===============  ===============
+Power at TT                      11.835 mW        11.019 mW        10.970 mW
+Combinational                    9.179 mW         8.384 mW         8.338 mW
+Registers                        1.641 mW         1.619 mW         1.617 mW
+Clock network                    1.015 mW         1.016 mW         1.015 mW
+Setup func SS, TT, FF (ps)       +3, +101, +152   +6, +103, +154   +4.4, +101.5,
+                                                                   +152.0
+Hold func SS, TT, FF (ps)        +30, +16, +8     +31, +16, +8     +30.3, +16.3,
+                                                                   +8.3
+Clock latency, skew              164, 31 ps       164, 31 ps       164, 31 ps
+IR drop                          0.246%           0.271%           0.271%
+Cells resized, moved             0, 0             10,690, 0        11,951, 0
+Nets rerouted                    0                11,782           12,772
+DRC, LVS                         0, clean         0, clean         0, clean
+===============================  ===============  ===============  ===============
+
+With the repair's 1,298 swaps taken back on sign-off's own parasitics and
+activity (run power-what-if-2, below), the tile draws 10.890 mW: the repair cost 0.080 mW and the
+sizing saved 0.945 mW on the final wires. The breakdown of the run (the
+tile half of make power-breakdown, run power-breakdown-3,
+``runs/farrow_tile/power_breakdown_power_tile_3.txt``): combinational logic 7.463
+mW (release 8.159), other repeaters 0.773 (0.906), hold buffers 0.102
+(0.113), registers 1.617 (1.641), clock network 1.015 (1.015).
+
+Where the tile stops
+~~~~~~~~~~~~~~~~~~~~
+
+Three attempts gave 11.019, 10.873 (not a result) and 10.970 mW against
+10.65 mW. A lower floor and retried cells gained 0.05 mW over the first
+attempt: the cells that still have their released drive and threshold
+voltage sit on paths that the floor has already reached, and the new
+wires cost more on the paths spent deepest. The levers left, each measured
+by ``make power-what-if`` on power-tile-3's sign-off run with its repair
+table (run power-what-if-2, sign-off's parasitics and activity):
+
+=============================================  ==========  ===========
+Case                                           Cells       Tile (mW)
+=============================================  ==========  ===========
+power-tile-3 as signed off                     0           10.970
+The repair after routing taken back            1,298       10.890
+Every cell that may change to RVT              12,863      10.401
+Its exclusive-ors alone to RVT                 4,700       10.774
+Registers to RVT                               1,239       10.908
+Registers and clock gates to RVT               1,275       10.901
+=============================================  ==========  ===========
+
+- Every remaining LVT and SLVT logic cell to RVT would meet the target
+  (0.57 mW), but these cells stand on the paths that the floor has
+  reached: the sizing tried each of them at every threshold and took the
+  step back. A third of that saving is in the exclusive-ors, whose RVT
+  views disagree between SS and FF (STA-1111), so the sizing session,
+  which times both corners, leaves them out.
+- Registers to RVT save 0.062 mW, and slow every path that starts at
+  them.
+- The delay word's 110 registers hold one value through the workload and
+  are clocked every cycle: 0.130 mW in the breakdown, which only a clock
+  gate in the RTL would take out.
+- The clock network (1.015 mW) is kept for the insertion that the chip
+  was built around (P4).
+
+The levers that timing leaves room for stay under the 0.32 mW that the
+target still needs. The tile's target therefore stays
+listed with power-tile-3's 10.970 mW, as the plan's budget foresaw for
+arrays that fill the period.
 
 What failed or went unchecked
 -----------------------------

@@ -114,3 +114,47 @@ foreach fractional {0 1} label {"smallest without fractional drives" "smallest w
   report_case $label $count
   restore $cells $originals
 }
+
+# Swap the registers, then the registers and clock gates, to RVT
+# These stay out of every case above, and out of the recovery, which keeps
+# the clock network and the registers as released.
+set registers [get_cells -quiet -filter "ref_name =~ SDF* || ref_name =~ DFF*" *]
+lassign [swap_all $registers to_rvt] originals count
+report_case "registers RVT" $count
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+lassign [swap_all $gates to_rvt] gate_originals gate_count
+report_case "registers and clock gates RVT" [expr {$count + $gate_count}]
+restore $gates $gate_originals
+restore $registers $originals
+
+# Swap the exclusive-ors among the cells above to RVT
+set exclusive_ors [lmap inst $cells {expr {[regexp {^XN?OR} [get_property $inst ref_name]] ? $inst : [continue]}}]
+lassign [swap_all $exclusive_ors to_rvt] originals count
+report_case "exclusive-ors RVT" $count
+restore $exclusive_ors $originals
+
+# Take a recovery's repair back (the repair table of its route stage)
+# This shows what the repair after routing cost on the final wires.
+if {[info exists ::env(WHAT_IF_REPAIR)] && $::env(WHAT_IF_REPAIR) ne ""} {
+  set channel [open $::env(WHAT_IF_REPAIR)]
+  gets $channel
+  set repaired {}
+  set sized {}
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] name before after
+    set inst [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    set lib_cell [lindex [get_lib_cells -quiet */$before] 0]
+    if {![llength $inst] || $lib_cell eq ""} {
+      error "$::env(WHAT_IF_REPAIR): no cell $name or no $before"
+    }
+    lappend repaired $inst
+    lappend sized $lib_cell
+  }
+  close $channel
+  set originals [lmap inst $repaired {get_lib_cells */[get_property $inst ref_name]}]
+  foreach inst $repaired lib_cell $sized {
+    replace_cell $inst $lib_cell
+  }
+  report_case "repair taken back" [llength $repaired]
+  restore $repaired $originals
+}

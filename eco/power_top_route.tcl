@@ -4,7 +4,6 @@ source flow/roach_tsc/setup.tcl
 source flow/roach_tsc/layout_settings.tcl
 source flow/common/fill.tcl
 source eco/power_sizing.tcl
-source eco/power_repair.tcl
 set start [clock seconds]
 set eco_build $::env(ECO_BUILD_DIR)
 set reports $eco_build/reports
@@ -54,34 +53,14 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Write the recovered top
-write_db $eco_build/6_final.odb
-write_def $eco_build/6_final.def
-write_verilog $eco_build/6_final.v
-
-# Extract the routed wires
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_build/6_final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $eco_build/6_final.spef
-}
-set ::clock_tree_built 1
-read_sdc constraints/roach_tsc.func.sdc
-write_sdc $eco_build/6_final.sdc
-
-# Repair the paths that the new wires made short, and write the repaired database
-set frozen [frozen_cells $block {dac_rst_n ahb_hresetn scan_en test_mode} {clock_pad_lane_hold* lane_hold_hold_*}]
-repair_setup $block $frozen [env_or POWER_REPAIR_TARGET 5.0] 15.0 $reports/power_top_repair.tsv
-write_db $eco_build/6_final.odb
-write_def $eco_build/6_final.def
-write_verilog $eco_build/6_final.v
-foreach corner {SS FF} {
-  puts [format "POWER %s worst setup slack %.2f ps, worst hold slack %.2f ps" $corner \
-    [worst_path_slack max $corner] [worst_path_slack min $corner]]
-}
-report_checks -path_delay max -scenes SS -digits 1 > $reports/6_final_timing.rpt
-report_checks -path_delay min -scenes FF -digits 1 >> $reports/6_final_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_final_timing.rpt
+# Write the filled top
+# Extraction drops the detailed router's patches from the database of its
+# session, as the top's threshold-voltage ECO found in release 1.0's
+# routing. Runs power-tile-2 and power-top-3 extracted and repaired in the
+# route stage's session, and sign-off found 12,495 and 18,314 V1.M2.EN.2
+# markers where the patches were missing. Extraction
+# (eco/power_extract.tcl) and the repair (eco/power_top_repair.tcl)
+# therefore run in sessions of their own.
+write_db $eco_build/6_filled.odb
+write_def $eco_build/6_filled.def
 stage_done eco $start

@@ -5,7 +5,6 @@ source flow/roach_tsc/layout_settings.tcl
 source flow/roach_tsc/clock_tree.tcl
 source eco/power_sizing.tcl
 source eco/power_pads.tcl
-source eco/power_abstract.tcl
 set start [clock seconds]
 set eco_build $::env(ECO_BUILD_DIR)
 set start_build $::env(START_BUILD_DIR)
@@ -19,8 +18,6 @@ read_db $start_build/6_final.odb
 if {[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] eq "NULL"} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 }
-# Take the recovered tile's abstract in
-carry_abstract farrow_tile $tile_views/farrow_tile.lef
 foreach corner {SS FF} {
   foreach lib [liberty_files $corner RVT] {
     read_liberty -corner $corner $lib

@@ -54,18 +54,26 @@ $(POWER_STAMPS)/tile_size.hash: $(TILE_STAMPS)/final.hash $(POWER_STAMPS)/tile_s
 	@$(STAMP) $@ $< $(POWER_STAMPS)/tile_settings.txt eco/power_tile_size.tcl eco/power_sizing.tcl $(TILE_SDC) $(TILE_COMMON)
 $(POWER_STAMPS)/tile_route.hash: $(POWER_STAMPS)/tile_size.hash FORCE
 	@$(STAMP) $@ $< eco/power_tile_route.tcl eco/power_sizing.tcl flow/common/fill.tcl $(TILE_SDC) $(TILE_COMMON)
-$(POWER_STAMPS)/tile_gds.hash: $(POWER_STAMPS)/tile_route.hash FORCE
+$(POWER_STAMPS)/tile_repair.hash: $(POWER_STAMPS)/tile_route.hash FORCE
+	@$(STAMP) $@ $< eco/power_extract.tcl eco/power_tile_repair.tcl eco/power_repair.tcl eco/power_sizing.tcl $(TILE_SDC) $(TILE_COMMON)
+$(POWER_STAMPS)/tile_gds.hash: $(POWER_STAMPS)/tile_repair.hash FORCE
 	@$(STAMP) $@ $< flow/common/gds.py flow/common/gds_picture.py
-$(POWER_STAMPS)/tile_views.hash: $(POWER_STAMPS)/tile_route.hash FORCE
+$(POWER_STAMPS)/tile_views.hash: $(POWER_STAMPS)/tile_repair.hash FORCE
 	@$(STAMP) $@ $< eco/power_release_script.tcl eco/power_openroad.sh $(TILE_FLOW)/abstract.tcl $(TILE_SDC) $(TILE_COMMON)
 
 # Size the released tile down by slack, then route the resized cells' nets
 $(POWER_TILE_BUILD)/6_sized.odb: $(POWER_STAMPS)/tile_size.hash | $(TILE_BUILD)/6_final.odb
 	@$(RUN) power-tile-size $(POWER_LOGS)/tile_size.log $(POWER_TILE_ENV) $(OPENROAD) -exit eco/power_tile_size.tcl
 
-# The detailed route runs alone, as every ECO's does.
-$(POWER_TILE_BUILD)/6_final.odb: $(POWER_STAMPS)/tile_route.hash | $(POWER_TILE_BUILD)/6_sized.odb
+# The detailed route runs alone, as every ECO's does. Extraction and the
+# repair after routing run in sessions of their own, since extraction drops
+# the router's patches from its session's database.
+$(POWER_TILE_BUILD)/6_filled.odb: $(POWER_STAMPS)/tile_route.hash | $(POWER_TILE_BUILD)/6_sized.odb
 	@$(RUN) power-tile-route $(POWER_LOGS)/tile_route.log $(POWER_TILE_ENV) $(OPENROAD) -exit eco/power_tile_route.tcl
+
+$(POWER_TILE_BUILD)/6_final.odb: $(POWER_STAMPS)/tile_repair.hash | $(POWER_TILE_BUILD)/6_filled.odb
+	@$(RUN) power-tile-extract $(POWER_LOGS)/tile_extract.log $(POWER_TILE_ENV) $(OPENROAD) -exit eco/power_extract.tcl
+	@$(RUN) power-tile-repair $(POWER_LOGS)/tile_repair.log $(POWER_TILE_ENV) $(OPENROAD) -exit eco/power_tile_repair.tcl
 
 $(POWER_TILE_BUILD)/6_final.gds: $(POWER_STAMPS)/tile_gds.hash | $(POWER_TILE_BUILD)/6_final.odb
 	@$(RUN) power-tile-gds $(POWER_LOGS)/tile_gds.log klayout -b -r flow/common/gds.py -rd design=farrow_tile \
@@ -84,11 +92,16 @@ $(POWER_TILE_BUILD)/farrow_tile.lef $(foreach corner,$(TILE_CORNERS),$(POWER_TIL
 
 # Top stage inputs by content
 $(POWER_STAMPS)/top_size.hash: $(LANE_HOLD_STAMPS)/eco.hash $(POWER_TILE_BUILD)/farrow_tile_SS.lib $(POWER_STAMPS)/top_settings.txt FORCE
-	@$(STAMP) $@ $< $(POWER_STAMPS)/top_settings.txt $(foreach corner,SS FF,$(POWER_TILE_BUILD)/farrow_tile_$(corner).lib) $(POWER_TILE_BUILD)/farrow_tile.lef \
-	  eco/power_top_size.tcl eco/power_sizing.tcl eco/power_pads.tcl eco/power_abstract.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
+	@$(STAMP) $@ $< $(POWER_STAMPS)/top_settings.txt $(foreach corner,SS FF,$(POWER_TILE_BUILD)/farrow_tile_$(corner).lib) \
+	  eco/power_top_size.tcl eco/power_sizing.tcl eco/power_pads.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
 $(POWER_STAMPS)/top_route.hash: $(POWER_STAMPS)/top_size.hash FORCE
 	@$(STAMP) $@ $< eco/power_top_route.tcl eco/power_sizing.tcl flow/common/fill.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
-$(POWER_STAMPS)/top_gds.hash: $(POWER_STAMPS)/top_route.hash $(POWER_TILE_BUILD)/6_final.gds FORCE
+$(POWER_STAMPS)/top_relink.hash: $(POWER_STAMPS)/top_route.hash $(POWER_TILE_BUILD)/farrow_tile.lef FORCE
+	@$(STAMP) $@ $< $(POWER_TILE_BUILD)/farrow_tile.lef eco/power_top_edges.tcl eco/power_top_relink.tcl \
+	  $(TOP_FLOW)/layout_settings.tcl $(TOP_COMMON)
+$(POWER_STAMPS)/top_repair.hash: $(POWER_STAMPS)/top_relink.hash FORCE
+	@$(STAMP) $@ $< eco/power_extract.tcl eco/power_top_repair.tcl eco/power_repair.tcl eco/power_sizing.tcl $(TOP_SDC) $(TOP_COMMON)
+$(POWER_STAMPS)/top_gds.hash: $(POWER_STAMPS)/top_repair.hash $(POWER_TILE_BUILD)/6_final.gds FORCE
 	@$(STAMP) $@ $< $(POWER_TILE_BUILD)/6_final.gds flow/common/gds.py flow/common/gds_picture.py
 
 # Lighten the pads and size the changed top down, then route again
@@ -96,8 +109,20 @@ $(POWER_TOP_BUILD)/6_sized.odb: $(POWER_STAMPS)/top_size.hash | $(LANE_HOLD_BUIL
 	@$(RUN) power-top-size $(POWER_LOGS)/top_size.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_size.tcl
 
 # The detailed route runs alone: the lane hold ECO's ran out of memory beside a sign-off run.
-$(POWER_TOP_BUILD)/6_final.odb: $(POWER_STAMPS)/top_route.hash | $(POWER_TOP_BUILD)/6_sized.odb
+# Then the nets at the tiles' edges are routed again where the recovered
+# tile's abstract blocks more, and the top is read from its DEF against that
+# abstract, with one more detailed route of those nets.
+$(POWER_TOP_BUILD)/6_filled.odb: $(POWER_STAMPS)/top_route.hash | $(POWER_TOP_BUILD)/6_sized.odb
 	@$(RUN) power-top-route $(POWER_LOGS)/top_route.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_route.tcl
+
+$(POWER_TOP_BUILD)/6_relinked.odb: $(POWER_STAMPS)/top_relink.hash | $(POWER_TOP_BUILD)/6_filled.odb
+	@$(RUN) power-top-edges $(POWER_LOGS)/top_edges.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_edges.tcl
+	@$(RUN) power-top-relink $(POWER_LOGS)/top_relink.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_relink.tcl
+
+$(POWER_TOP_BUILD)/6_final.odb: $(POWER_STAMPS)/top_repair.hash | $(POWER_TOP_BUILD)/6_relinked.odb
+	@$(RUN) power-top-extract $(POWER_LOGS)/top_extract.log $(POWER_TOP_ENV) POWER_EXTRACT_TOP=1 POWER_EXTRACT_DB=6_relinked.odb \
+	  $(OPENROAD) -exit eco/power_extract.tcl
+	@$(RUN) power-top-repair $(POWER_LOGS)/top_repair.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_repair.tcl
 
 $(POWER_TOP_BUILD)/6_final.gds: $(POWER_STAMPS)/top_gds.hash | $(POWER_TOP_BUILD)/6_final.odb
 	@$(RUN) power-top-gds $(POWER_LOGS)/top_gds.log klayout -b -r flow/common/gds.py -rd design=roach_tsc \

@@ -313,7 +313,9 @@ power recovery run record.
        chains within 0.97 ps at SS and FF; sign-off ``frozen``, ``slack``
        (hold +7.4 ps at FF) and ``clocks`` passed; ``make
        power-layout-checks``, port registers of both levels within 20.2 ps
-       (SS) and 15.5 ps (FF) of their mean
+       (SS) and 15.5 ps (FF) of their mean; run power-top-3: the same 139
+       pads, sign-off ``frozen``, ``slack`` (hold +7.3 ps at FF) and
+       ``clocks`` passed
    * - P4
      - medium
      - Downsized tile leaf buffers add 20 ps at SS, the latest tile
@@ -327,4 +329,4 @@ power recovery run record.
        tests/layout/clock_release_1_1.tsv`` (figures of make-signoff-11),
        seen to fail on a reference moved by 4.4 ps; ``make
        power-layout-checks`` on runs power-tile-1 and power-top-1: every
-       figure within 0.8 ps
+       figure within 0.8 ps; on power-tile-3 and power-top-3 within 0.6 ps

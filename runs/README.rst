@@ -449,3 +449,23 @@ are given once global and detailed routing have run.
      - 0 routing violations; drc 0 beyond the stock rules, lvs pass
      - 17,480 cells resized, 14,206 nets rerouted
      - ``power_recovery.rst``
+   * - power-top-2
+     - roach_tsc (recovered, sizing only)
+     - the top's sizing with the logic at the tiles' pins kept and hold buffers outside the port logic to HB1xp67: 16,245 cells changed, own logic 14.876 mW on release 1.1's wires; not routed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16,245 cells changed
+     - ``power_recovery.rst``
+   * - power-top-3
+     - roach_tsc (recovered)
+     - the top's power recovery with hold buffers in the port logic too (18,144 cells sized, 5,693 hold buffers), reroute, the nets at the tiles' grown obstructions routed again, the top read against the recovered tile's abstract, repair of 143 cells on the flow's wires and 180 on sign-off's parasitics; sign-off OPEN, 28 checks pass, levels, goals (239.80 mW against 234.6) and record open; own logic 15.02 mW; flat timing +5.0 ps at SS; clock arrivals within 0.6 ps of release 1.1's
+     - +6.1 (TT +157.2, FF +224.8)
+     - 0
+     - +18.0 (FF +7.3)
+     - 0
+     - 0 routing violations; drc 0 beyond the stock rules, lvs pass
+     - 18,332 cells resized, 18,999 nets rerouted
+     - ``power_recovery.rst``

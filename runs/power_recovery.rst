@@ -578,8 +578,8 @@ DRC, LVS                         0, clean         0, clean         0, clean
 
 With the repair's 1,298 swaps taken back on sign-off's own parasitics and
 activity (run power-what-if-2, below), the tile draws 10.890 mW: the repair cost 0.080 mW and the
-sizing saved 0.945 mW on the final wires. The breakdown of the run (the
-tile half of make power-breakdown, run power-breakdown-3,
+sizing saved 0.945 mW on the final wires. The breakdown of the run (make
+power-own-logic, run power-breakdown-4,
 ``runs/farrow_tile/power_breakdown_power_tile_3.txt``): combinational logic 7.463
 mW (release 8.159), other repeaters 0.773 (0.906), hold buffers 0.102
 (0.113), registers 1.617 (1.641), clock network 1.015 (1.015).
@@ -593,7 +593,8 @@ attempt: the cells that still have their released drive and threshold
 voltage sit on paths that the floor has already reached, and the new
 wires cost more on the paths spent deepest. The levers left, each measured
 by ``make power-what-if`` on power-tile-3's sign-off run with its repair
-table (run power-what-if-2, sign-off's parasitics and activity):
+table (run power-what-if-2, ``runs/power_what_if_recovered.txt``,
+sign-off's parasitics and activity):
 
 =============================================  ==========  ===========
 Case                                           Cells       Tile (mW)
@@ -625,20 +626,250 @@ target still needs. The tile's target therefore stays
 listed with power-tile-3's 10.970 mW, as the plan's budget foresaw for
 arrays that fill the period.
 
+Runs power-top-2 and power-top-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both started from release 1.1's changed top with power-tile-1's views,
+which the recovered tiles match at their pins, since the tile keeps its
+port logic. The pads came out as in power-top-1 (139 lighter, 53 kept,
+the same chain ends). Run power-top-2 kept the logic at the tiles' pins
+and let the hold buffers outside the port logic step to HB1xp67; it sized
+16,245 cells in 1,824 s, 3,794 of them hold buffers, and was not routed.
+On release 1.1's wires and sign-off's activity its own logic came to
+14.876 mW against power-top-1's sized netlist at 14.666 mW: keeping the
+tiles' pin logic cost the 0.21 mW that power-top-1 had taken from the bus
+repeaters there, and the hold buffers that it swapped were the quiet ones
+(0.07 mW). Of the 2,208 hold buffers that toggle, 1,895 lie in the port
+logic.
+
+Run power-top-3 let those step too, and sized 18,144 cells in 1,949 s
+(5,693 hold buffers to HB1xp67, 7,028 other cells to a smaller drive,
+5,423 to a slower threshold voltage only)::
+
+  POWER 2 endpoints start below 10 ps of setup, 212 below 15 ps of hold
+  POWER 20042 cells may change
+  POWER pass 1 above 80 ps: 16664 cells stepped down, 171 taken back, worst setup 6.74 ps SS, hold 6.69 ps FF
+  POWER pass 15 above 14 ps: 307 cells stepped down, 241 taken back, worst setup 7.93 ps SS, hold 6.69 ps FF
+  POWER 18144 cells changed in all
+
+On release 1.1's wires its own logic came to 14.514 mW. The route stage
+took the wires off 18,672 nets of the 12,856 resized cells and 2,176
+crossing nets, and the detailed route converged in seven passes (9,288,
+608, 334, 29, 1, 1 and 0 violations, 2,109 s on 14 threads). The repair
+stepped 294 cells on 44 paths one threshold voltage faster (worst setup
+6.16 ps at SS, hold 7.29 ps at FF).
+
+The first sign-off of power-top-3 failed routing, DRC and LVS, and
+macros::
+
+  fail rule/V1.M2.EN.2: 18314 of 'enclosure of V1 by M2 on one side : 5nm' at (49.44, 163.39) in roach_tsc, ...; stock blocks have none
+  fail rules/Min_Area/M2: 15572 in .../roach_tsc_power/routing/violations.txt
+  fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS
+  fail lef/farrow_tile: 11 differences from the LEF that the layout was made with: the obstructions on RVTP, the obstructions on RVTN, the obstructions on LVTN, ...
+
+The route stage had extracted the wires and repaired in its own session,
+and extraction drops the detailed router's patches from its session's
+database, as the top's threshold-voltage ECO had found in release 1.0's
+routing. The same holds for run power-tile-2, whose route stage did the
+same; its 12,495 V1.M2.EN.2 markers have that cause, not the second RVT
+LEF read that the record above suspected. Power-tile-1, power-tile-3 and
+power-top-1 were repaired in sessions of their own after a stop, which is
+why they kept their patches. The route stages now end with the filled
+database, and extraction (``eco/power_extract.tcl``) and the repair
+(``eco/power_tile_repair.tcl``, ``eco/power_top_repair.tcl``) run in
+sessions of their own.
+
+The abstract: the recovered tile's obstructions reach 50.639 um where
+release 1.0's reach 50.603 um, on every layer, so the boxes that the sizing
+stage had added to the database's tile master (the RVT implants) could not
+make it match; a master that the tiles use cannot be changed in a database
+either. The top is therefore read from its DEF against the recovery's
+LEFs, the recovered tile's among them (``eco/power_top_relink.tcl``). A
+second sign-off of that database passed macros, frozen, LVS and the rest,
+and failed routing on 14 spacing markers, where top wires on M2 to M5 ran
+within a spacing of the tiles' grown obstructions at their east edges::
+
+  fail rules/Metal_Spacing/M3: 8 in .../routing/violations.txt: cfg_write[9] and inst:lane[8].tile at 403.158 203.850 um, ...
+
+So before that read, ``eco/power_top_edges.tcl`` adds the difference
+between the two abstracts to the database's master, takes the wires off
+the nets that come within 0.1 um of it (33 nets) and routes them again.
+
+The edge stage found 33 nets within 0.1 um of the added boxes (on M2 to
+M5 at the tiles' east edges and the RVT implants' whole boxes, which the
+release abstract lacks), and its detailed route converged in four passes
+(551, 4, 3 and 0 violations, 1,990 s on 14 threads): the router also
+reroutes the neighbours of the nets it routes. Its session ended with an
+error after its last line ("invalid command name }"), because the script
+was edited on disk while it ran and OpenROAD reads a script as it goes;
+the DEF had been written, and the later stages ran from it. The flow's
+extraction of the relinked database and the repair then stepped 143 cells
+one threshold voltage faster (worst setup 5.82 ps at SS, hold 5.71 ps at
+FF on that extraction).
+
+The third sign-off passed macros, frozen and LVS, and failed slack at
+SS::
+
+  fail setup/func/SS: -0.002846 ns (at least 0), capture.sample_word[191]$_SDFF_PN0_/QN to capture.current_word[191]$_SDFF_PN0_/D; 3 of 13076 endpoints miss, by 0.004722 ns in all
+
+Sign-off's own extraction put that path 8.6 ps below the flow's. The
+path runs through a chain of twelve wire repeaters that the sizing had
+taken to RVT and smaller drives; none of its nets was among the 33, so the
+router's rerouted neighbours are the likely cause of the change, and why
+the two extractions disagree by that much was not found. A second repair
+round read sign-off's parasitics (``parasitics/SS.spef`` and ``FF.spef``
+of that run; ``eco/power_top_repair.tcl`` with ``POWER_REPAIR_DB``,
+``POWER_REPAIR_SPEF_DIR`` and ``POWER_REPAIR_OUT``) and stepped 180 cells
+on 19 paths faster::
+
+  POWER repair round 1: 19 paths under 5.0 ps, 180 cells one threshold voltage faster, worst setup 6.13 ps SS, hold 7.29 ps FF
+
+The third sign-off was stopped there, before its routing and DRC checks
+had ended, and the fourth ran on the result.
+
+The fourth sign-off (``signoff run signoff/roach_tsc_power.toml -j
+14``, with power-tile-3's tile) passed 28 checks, DRC, LVS, routing,
+macros, frozen and slack among them, and left levels, goals and record
+open::
+
+  OPEN  goals        7 of 8 items passed, 0 s
+          fail power_mw: 239.8 (at most 234.6)
+  SIGNOFF OPEN roach_tsc-power (not signed off): 28 passed; open: levels, goals, record; not applicable: antenna, rebuilt, faults
+
+``make power-own-logic`` on it and power-tile-3's run (run
+power-breakdown-4)::
+
+  OWN top 239.796 - 16 x 10.9703 (tiles) - 49.251 (SRAMs with added power) mW
+  OWN_LOGIC_MW 15.02
+  FAIL: the top's own logic is 15.02 mW, over --max-own-mw 14.85
+
+=============================  ============  ============  ============
+Group of the top's own logic   Release 1.1   power-top-1   power-top-3
+=============================  ============  ============  ============
+Clock network                  7.551 mW      6.849 mW      6.850 mW
+Registers                      2.138 mW      2.089 mW      2.108 mW
+Sample bus repeaters           1.948 mW      1.855 mW      1.944 mW
+sample_out repeaters           0.424 mW      0.273 mW      0.424 mW
+Hold buffers                   1.071 mW      1.054 mW      0.653 mW
+Other repeaters                2.695 mW      2.223 mW      2.383 mW
+Combinational logic            0.738 mW      0.650 mW      0.656 mW
+Own logic                      16.57 mW      15.00 mW      15.02 mW
+=============================  ============  ============  ============
+
+The hold buffers saved the 0.40 mW expected, and keeping the logic at the
+tiles' pins gave back 0.40 mW (bus repeaters and the tiles'
+configuration and run drivers among the other repeaters), so the own
+logic stands where power-top-1 left it.
+
+===============================  ===============  ===============
+Figure (sign-off)                Release 1.1      power-top-3
+===============================  ===============  ===============
+Top power at TT                  255.17 mW        239.80 mW
+Setup func SS, TT, FF            +5.1, +163.1,    +6.1, +157.2,
+                                 +232.9 ps        +224.8 ps
+Setup shift SS, TT, FF           +7,190.6,        +7,181.0,
+                                 +7,275.7,        +7,267.7,
+                                 +7,323.2 ps      +7,314.5 ps
+Hold func SS, TT, FF             +17.0, +11.2,    +18.0, +11.8,
+                                 +6.3 ps          +7.3 ps
+Clock latency, skew, port skew   544.2, 46.2,     545.1, 46.7,
+                                 27.8 ps          27.5 ps
+Clock slew                       27.1 ps          27.1 ps
+IR drop                          2.27%            2.11%
+Cell area                        3,904 um2        3,605 um2
+Cells resized, moved             0, 0             18,332, 0
+Nets rerouted                    932              18,999
+DRC, LVS                         0, clean         0, clean
+===============================  ===============  ===============
+
+The worst setup slack at TT and FF, and in shift mode at every corner,
+fell 5.9 to 9.5 ps below release 1.1's, on paths with more than 150 ps
+(func) and 7 ns (shift) to spare: the sizing holds its floors at SS for
+setup and at FF for hold only, and the plan's bar of release 1.1's slack
+less 1 ps at each mode and corner is missed there. At SS in function mode
+and for hold everywhere the slack rose. The tile's slacks stay within
+0.1 ps of release 1.0's or above at every mode and corner.
+
+The own scripts (``make power-layout-checks``) passed the SLVT share (top
+3.72%, tile 10.54%, whole block 10.06%), the outline, the bank slices, the
+summed IR drop, and the clock check against release 1.1's figures, which
+held every arrival within 0.6 ps::
+
+  CLOCK pass: SS port registers of the top mean 535.2 ps, +0.6 ps from the reference, at most 3 ps
+  CLOCK pass: SS tile flops latest 549.7 ps, -0.1 ps from the reference, at most 3 ps
+  CLOCK PASS: insertion delay, skew and port register arrival met
+
+Flat timing passed in all four sessions, at release 1.1's margin (+5.1 ps
+at SS in function mode)::
+
+  FLAT func SS setup WNS 5.0 ps TNS 0.0 ps, hold WNS 18.0 ps TNS 0.0 ps
+  FLAT func FF setup WNS 209.1 ps TNS 0.0 ps, hold WNS 7.3 ps TNS 0.0 ps
+  FLAT PASS: setup and hold met in 4 sessions of the flat hierarchy
+
+Keeping the logic at the tiles' pins cured power-top-1's -25.9 ps, and
+the ``flat_timing_power`` row leaves the pending list.
+
+The netlist simulations (``make power-sim-checks``) passed scan shift at
+both levels, four-state reset and latency (12 cycles on every lane), on
+power-top-3's netlist before the second repair round, which changed
+threshold voltages only. The hand-off views (``make power-views``) were
+written from the final databases, and their check passed (17 arcs of the
+top within 5.0 ps). Of the 18,332 changed cells, 16,861 lie in 194 of the
+372 windows of the sign-off's DRC draw (``make power-drc-windows``); 1,471
+lie in none, and no further seed was drawn.
+
+Where the top stops
+~~~~~~~~~~~~~~~~~~~
+
+Three attempts at the top gave 15.00, 14.9 (estimate, not routed) and
+15.02 mW of own logic against 14.85 mW, and 240.55 and 239.80 mW at the
+top against 234.6 mW, of which the tiles' miss alone makes 5.1 mW
+(16 x 0.32). The top's targets stay listed. ``make power-what-if`` on the
+fourth sign-off's run (run power-what-if-2) puts the ceilings of the
+top's own levers, on its own netlist without the tiles' and SRAMs' views
+(14.714 mW there against sign-off's 15.02): every cell that may change to
+RVT 0.197 mW, registers to RVT 0.098 mW, every cell to its smallest drive
+with fractional drives 0.895 mW, most of it in the kept logic at the
+ports and the tiles' pins. The lever left that reaches the 0.17 mW still
+needed is the logic at the tiles' pins, if the tiles' timing views can be
+made to agree with flat timing on the run input's clock-gate check and
+the sample outputs, so that the sizing may spend slack there again.
+
+
 What failed or went unchecked
 -----------------------------
 
 - Neither level meets its power target, so neither configuration gives
-  SIGNOFF PASS, and release 1.2 does not exist yet. ``make signoff`` in
-  its new form, the release hash check inside it and ``signoff run
+  SIGNOFF PASS, and release 1.2 does not exist yet. The tile's target is
+  listed after three attempts (best 10.970 mW). ``make signoff`` in its
+  new form, the release hash check inside it and ``signoff run
   --release`` on the recovered levels have not been run.
+- This session's runs reached the stages as separate sessions, not through
+  make: power-tile-3's repair ran again after its stop with the script
+  lines of ``eco/power_tile_repair.tcl``, and power-top-3's fill, edge
+  reroute, read against the new abstract, extraction and repair ran from
+  its routed database with the scripts as committed, after the route stage
+  of the earlier form had written its repaired database without patches.
+  The make rules for the split stages (``6_filled.odb``,
+  ``6_relinked.odb``, ``6_final.odb``) have been dry-run only.
+- The top was sized and its resized cells' nets routed against release
+  1.0's tile abstract; only the 33 nets within 0.1 um of the grown
+  obstructions were routed against the recovered one. Sign-off's routing
+  and DRC (on its draw of windows) judge the result.
 - The sizing's floor check charges only the cells on a falling path: one
   to four endpoints per pass stayed under their floors (``POWER pass N: M
   endpoints still below their setup floor``), most likely through side
   loads whose RVT twins have more input capacitance. By how much, the log
   does not say; sign-off's setup slack came out above release 1.1's at
   both levels.
-- The sizing took 4,003 s at the tile and 2,334 s at the top, single
-  threaded; ``make signoff`` hides the tile's beside the top's build.
-- The hand-off views of the recovered levels and their netlist
-  simulations were not run.
+- The sizing took 2,536 s at the tile and 1,949 s at the top (power-tile-3,
+  power-top-3), single threaded in its timing loop; ``make signoff`` hides
+  the tile's beside the top's build.
+- The second repair round of power-top-3, on sign-off's parasitics, is
+  not in the make rules: ``make signoff`` would need a first sign-off of
+  the top before it. The flow's extraction of the top read from its DEF
+  put one path 8.6 ps above sign-off's, and the cause was not found.
+- The top misses the bar of release 1.1's worst slack less 1 ps at TT and
+  FF setup (function mode) and in shift mode at every corner (5.9 to
+  9.5 ps lower, with more than 150 ps and 7 ns left); the sizing floors
+  guard SS setup and FF hold only.

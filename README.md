@@ -47,16 +47,21 @@ known weaknesses.
 
 Change 2, the power recovery that is to become release 1.2, is under way
 and not released. Its stages (`make power-tile`, `make power-top`), the
-breakdown of release 1.1's power (`make power-breakdown`) and the first
-attempts are in `runs/power_recovery.rst`. The first attempt at the tile
-passes every sign-off check of its configuration
-(`signoff/farrow_tile_power.toml`) but the power goal: 11.019 mW against
-the 10.65 mW target (release 1.1: 11.835 mW). The first attempt at the top
-gives 240.55 mW against 234.6 mW (release 1.1: 255.17 mW), its own logic
-15.00 mW against 14.85 mW, and fails flat timing by 25.9 ps at SS and the
-sign-off checks of the tile's abstract, levels, goals and record; the
-clock arrivals stay within 0.8 ps of release 1.1's. These misses are
-listed in `signoff/pending`. `make signoff` now builds
+breakdown of release 1.1's power (`make power-breakdown`) and the attempts
+are in `runs/power_recovery.rst`. The tile's best attempt (run
+power-tile-3) passes every sign-off check of its configuration
+(`signoff/farrow_tile_power.toml`) but the power goal and the record: 10.970 mW against
+the 10.65 mW target (release 1.1: 11.835 mW); after three attempts that
+target stays listed, since the cells left at their released drive stand
+on paths that the setup floor has reached. The top's best attempt (run
+power-top-3) passes 28 sign-off checks (DRC, LVS, routing, macros, frozen,
+slack among them) and leaves levels, goals and record open: 239.80 mW
+against 234.6 mW (release 1.1: 255.17 mW), its own logic 15.02 mW against
+14.85 mW; the clock arrivals stay within 0.6 ps of release 1.1's. Its
+worst setup slack at TT and FF and in shift mode fell 5.9 to 9.5 ps below
+release 1.1's, past the plan's 1 ps (paths with over 150 ps left).
+Flat timing of both levels passes at +5.0 ps (SS).
+These misses are listed in `signoff/pending`. `make signoff` now builds
 release 1.2 (not yet run in full); `make signoff-release-1-1` runs release
 1.1's sign-off as make-signoff-11 did.
 

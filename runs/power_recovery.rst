@@ -390,7 +390,9 @@ paths under 5 ps after routing, worst setup 1.54 ps before the repair,
 The detailed router ended with 0 violations of its own, so it worked to
 other rules than the deck's. The continuation read the RVT LEF into a
 database that already held it (ODB-0229, library already exists), which
-is the likely cause; it was not confirmed. The stage now reads the RVT
+this record first took for the cause; run power-top-3 below showed the
+cause: extraction in the route stage's session drops the router's
+patches. The stage now reads the RVT
 LEF only into a database without it. The slew misses are 1.4 ps over the
 limit and come from the missing slew limit in the sizing session, which
 the stage now sets. power-tile-2's layout is therefore not a result, and
@@ -506,8 +508,9 @@ The causes found in attempt 1 and the changes made for the next runs:
    * - Top
      - Flat timing missed by 25.9 ps on the tiles' run input.
      - The logic to and from the tiles' pins is kept (2,531 cells), and
-       the recovered tile's abstract is carried into the database
-       (``eco/power_abstract.tcl``).
+       the recovered tile's abstract is taken into the database (in the
+       end by reading the top from its DEF, ``eco/power_top_relink.tcl``,
+       as run power-top-3 below found).
      - -0.24 (the bus repeaters that power-top-1 had sized)
    * - Top
      - The hold floors kept the hold buffers, and the 1,988 that toggle in

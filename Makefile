@@ -395,10 +395,11 @@ signoff:
 	  part power-sim-checks power-sim-checks SIM_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
 	  part power-top-signoff power-top-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - $(SIGNOFF_SIM_THREADS) )); \
 	  wait $$side; \
-	  part power-own-logic power-own-logic; \
-	  part power-layout-checks power-layout-checks; \
-	  part power-views power-views; \
-	  part power-pictures power-pictures; \
+	  part power-own-logic power-own-logic & \
+	  part power-layout-checks power-layout-checks & \
+	  part power-views power-views & \
+	  part power-pictures power-pictures & \
+	  wait; \
 	fi; \
 	$(SIGNOFF_END)
 

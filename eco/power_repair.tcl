@@ -17,6 +17,18 @@ proc faster_twin {master} {
   return ""
 }
 
+# Step a cell one threshold voltage faster; its cells before and after, or
+# nothing where it has no faster twin
+proc step_faster {block name} {
+  set master [[[$block findInst $name] getMaster] getName]
+  set twin [faster_twin $master]
+  if {$twin eq ""} {
+    return ""
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+  return [list $master $twin]
+}
+
 proc repair_setup {block frozen setup_target hold_floor table} {
   set hold_floors [endpoint_floors hold $hold_floor]
   set swapped [dict create]
@@ -29,15 +41,11 @@ proc repair_setup {block frozen setup_target hold_floor table} {
         if {[dict exists $frozen $name] || [dict exists $swapped $name]} {
           continue
         }
-        set inst [$block findInst $name]
-        set master [[$inst getMaster] getName]
-        set twin [faster_twin $master]
-        if {$twin eq ""} {
-          continue
+        set step [step_faster $block $name]
+        if {$step ne ""} {
+          dict set swapped $name $step
+          incr changed
         }
-        replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
-        dict set swapped $name [list $master $twin]
-        incr changed
       }
     }
 

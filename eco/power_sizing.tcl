@@ -212,10 +212,13 @@ proc cell_slacks {inst_name} {
 # Endpoints below their floor
 # Each endpoint may fall to the floor, or keep its released slack where
 # that was lower already.
-proc endpoint_misses {kind floors floor} {
+# A session of one corner names it as the scene.
+proc endpoint_misses {kind floors floor {scene ""}} {
   set misses {}
   set delay [expr {$kind eq "setup" ? "max" : "min"}]
-  set scene [expr {$kind eq "setup" ? "SS" : "FF"}]
+  if {$scene eq ""} {
+    set scene [expr {$kind eq "setup" ? "SS" : "FF"}]
+  }
   foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max [expr {$floor - 0.05}]] {
     set pin [get_full_name [get_property $path_end endpoint]]
@@ -237,10 +240,12 @@ proc worst_path_slack {delay scene} {
   return [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
 }
 
-proc endpoint_floors {kind floor} {
+proc endpoint_floors {kind floor {scene ""}} {
   set floors [dict create]
   set delay [expr {$kind eq "setup" ? "max" : "min"}]
-  set scene [expr {$kind eq "setup" ? "SS" : "FF"}]
+  if {$scene eq ""} {
+    set scene [expr {$kind eq "setup" ? "SS" : "FF"}]
+  }
   foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max $floor] {
     dict set floors [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
@@ -465,105 +470,4 @@ proc size_down {block frozen table {setup_floor 15.0} {hold_floor 15.0} {thresho
   }
   close $channel
   puts "POWER $count cells changed in all"
-}
-
-# Nets to route again after sizing
-# A cell that changed its drive has new pin shapes, so its nets lose their
-# wires, and so does every other signal net with an M1 or M2 shape or a
-# first via over it. A threshold voltage swap keeps the layout of the cell.
-# Clock nets that only cross a resized cell keep their wires, to hold the
-# insertion as released.
-proc reroute_resized {block tables listing} {
-  set dbu [$block getDbUnitsPerMicron]
-  set bin [expr {2 * $dbu}]
-  set resized {}
-  foreach table $tables {
-    set channel [open $table]
-    gets $channel
-    while {[gets $channel line] >= 0} {
-      lassign [split $line \t] name released recovered
-      if {[regsub {_ASAP7_75t_.*$} $released {}] ne [regsub {_ASAP7_75t_.*$} $recovered {}]} {
-        lappend resized [$block findInst $name]
-      }
-    }
-    close $channel
-  }
-
-  set nets [dict create]
-  set buckets [dict create]
-  foreach inst $resized {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] $net
-      }
-    }
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      dict lappend buckets $x,[expr {[$box yMin] / $bin}] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set touched [dict size $nets]
-
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} {
-      continue
-    }
-    $paths begin $wire
-    set crossing 0
-    while {!$crossing && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [odb::dbWirePathShape_shape_get $piece]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set layer [[$shape getTechLayer] getName]
-        }
-        if {$layer ni {M1 M2}} {
-          continue
-        }
-        set y_bin [expr {[$shape yMin] / $bin}]
-        for {set x [expr {[$shape xMin] / $bin - 1}]} {$x <= [$shape xMax] / $bin} {incr x} {
-          foreach y [list [expr {$y_bin - 1}] $y_bin [expr {$y_bin + 1}]] {
-            if {![dict exists $buckets $x,$y]} {
-              continue
-            }
-            foreach box [dict get $buckets $x,$y] {
-              lassign $box x0 y0 x1 y1
-              if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
-                set crossing 1
-                break
-              }
-            }
-          }
-        }
-        if {$crossing} {
-          break
-        }
-      }
-    }
-    if {$crossing} {
-      dict set nets [$net getName] $net
-    }
-  }
-  puts [format "POWER %d cells resized, %d of their nets and %d crossing nets lose their wires" \
-    [llength $resized] $touched [expr {[dict size $nets] - $touched}]]
-
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set channel [open $listing w]
-  puts $channel [join [lsort [dict keys $nets]] "\n"]
-  close $channel
-  return [dict size $nets]
 }

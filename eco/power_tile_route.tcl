@@ -4,6 +4,7 @@ source flow/common/openroad.tcl
 source flow/farrow_tile/settings.tcl
 source flow/common/fill.tcl
 source eco/power_sizing.tcl
+source eco/power_reroute.tcl
 set start [clock seconds]
 set eco_build $::env(ECO_BUILD_DIR)
 set reports $eco_build/reports

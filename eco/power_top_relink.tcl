@@ -2,10 +2,10 @@
 
 # A master that the tiles use cannot be changed in a database, and the
 # recovered tile's abstract differs from release 1.0's in the extent of
-# every obstruction. This session reads the top from the DEF of
-# eco/power_top_edges.tcl against the LEFs of the recovery, the recovered
-# tile's among them, and writes the database that the repair, the views
-# and sign-off read.
+# every obstruction. This session reads the top from the route stage's DEF
+# (eco/power_top_route.tcl, which routed the top against the difference)
+# against the LEFs of the recovery, the recovered tile's among them, and
+# writes the database that the repair, the views and sign-off read.
 
 source flow/roach_tsc/setup.tcl
 set start [clock seconds]
@@ -17,6 +17,6 @@ foreach lef [concat $cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_R_1x_22012
 }
 read_lef $tile_views/farrow_tile.lef
 read_lef $sram_lef
-read_def $eco_build/6_edges.def
+read_def $eco_build/6_filled.def
 write_db $eco_build/6_relinked.odb
 stage_done relink $start

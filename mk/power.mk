@@ -22,6 +22,13 @@ POWER_TILE_THRESHOLDS ?= 80 40 25 16 11 7
 POWER_TOP_FLOOR ?= 10
 POWER_TOP_THRESHOLDS ?= 80 50 30 20 14
 POWER_LEAST_KEPT ?= 30
+# The top's worst setup slack in each mode and corner at release 1.1
+# (make-signoff-11's sign-off of the changed top, ps), which the floor
+# sessions hold to within POWER_TOP_FLOOR_ALLOWANCE: half the plan's 1 ps,
+# the other half left to the difference between their timing and sign-off's.
+POWER_TOP_RELEASE_SLACKS ?= func SS 5.117 func TT 163.107 func FF 232.935 shift SS 7190.558 shift TT 7275.690 shift FF 7323.187
+POWER_TOP_FLOOR_ALLOWANCE ?= 0.5
+POWER_ICG_LIBERTY := build/power/liberty
 POWER_TILE_ENV := env TILE_THREADS=$(POWER_THREADS) ECO_BUILD_DIR=$(POWER_TILE_BUILD) POWER_SETUP_FLOOR=$(POWER_TILE_FLOOR) \
   POWER_THRESHOLDS="$(POWER_TILE_THRESHOLDS)" POWER_LEAST_KEPT=$(POWER_LEAST_KEPT)
 POWER_OPENROAD := eco/power_openroad.sh
@@ -47,13 +54,17 @@ power-top: $(POWER_TOP_BUILD)/6_final.gds
 # with them.
 POWER_TILE_SETTINGS := floor $(POWER_TILE_FLOOR) ps, thresholds $(POWER_TILE_THRESHOLDS), least kept $(POWER_LEAST_KEPT)
 POWER_TOP_SETTINGS := floor $(POWER_TOP_FLOOR) ps, thresholds $(POWER_TOP_THRESHOLDS), least kept $(POWER_LEAST_KEPT), hold buffers in the port logic
+POWER_FLOORS_SETTINGS := release slacks $(POWER_TOP_RELEASE_SLACKS), allowance $(POWER_TOP_FLOOR_ALLOWANCE) ps
 $(POWER_STAMPS)/tile_settings.txt $(POWER_STAMPS)/top_settings.txt: $(POWER_STAMPS)/%_settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(POWER_$(if $(filter tile,$*),TILE,TOP)_SETTINGS)" | cmp -s - $@ || echo "$(POWER_$(if $(filter tile,$*),TILE,TOP)_SETTINGS)" > $@
+$(POWER_STAMPS)/floors_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(POWER_FLOORS_SETTINGS)" | cmp -s - $@ || echo "$(POWER_FLOORS_SETTINGS)" > $@
 $(POWER_STAMPS)/tile_size.hash: $(TILE_STAMPS)/final.hash $(POWER_STAMPS)/tile_settings.txt FORCE
 	@$(STAMP) $@ $< $(POWER_STAMPS)/tile_settings.txt eco/power_tile_size.tcl eco/power_sizing.tcl $(TILE_SDC) $(TILE_COMMON)
 $(POWER_STAMPS)/tile_route.hash: $(POWER_STAMPS)/tile_size.hash FORCE
-	@$(STAMP) $@ $< eco/power_tile_route.tcl eco/power_sizing.tcl flow/common/fill.tcl $(TILE_SDC) $(TILE_COMMON)
+	@$(STAMP) $@ $< eco/power_tile_route.tcl eco/power_sizing.tcl eco/power_reroute.tcl flow/common/fill.tcl $(TILE_SDC) $(TILE_COMMON)
 $(POWER_STAMPS)/tile_repair.hash: $(POWER_STAMPS)/tile_route.hash FORCE
 	@$(STAMP) $@ $< eco/power_extract.tcl eco/power_tile_repair.tcl eco/power_repair.tcl eco/power_sizing.tcl $(TILE_SDC) $(TILE_COMMON)
 $(POWER_STAMPS)/tile_gds.hash: $(POWER_STAMPS)/tile_repair.hash FORCE
@@ -94,13 +105,14 @@ $(POWER_TILE_BUILD)/farrow_tile.lef $(foreach corner,$(TILE_CORNERS),$(POWER_TIL
 $(POWER_STAMPS)/top_size.hash: $(LANE_HOLD_STAMPS)/eco.hash $(POWER_TILE_BUILD)/farrow_tile_SS.lib $(POWER_STAMPS)/top_settings.txt FORCE
 	@$(STAMP) $@ $< $(POWER_STAMPS)/top_settings.txt $(foreach corner,SS FF,$(POWER_TILE_BUILD)/farrow_tile_$(corner).lib) \
 	  eco/power_top_size.tcl eco/power_sizing.tcl eco/power_pads.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
-$(POWER_STAMPS)/top_route.hash: $(POWER_STAMPS)/top_size.hash FORCE
-	@$(STAMP) $@ $< eco/power_top_route.tcl eco/power_sizing.tcl flow/common/fill.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
-$(POWER_STAMPS)/top_relink.hash: $(POWER_STAMPS)/top_route.hash $(POWER_TILE_BUILD)/farrow_tile.lef FORCE
-	@$(STAMP) $@ $< $(POWER_TILE_BUILD)/farrow_tile.lef eco/power_top_edges.tcl eco/power_top_relink.tcl \
-	  $(TOP_FLOW)/layout_settings.tcl $(TOP_COMMON)
-$(POWER_STAMPS)/top_repair.hash: $(POWER_STAMPS)/top_relink.hash FORCE
-	@$(STAMP) $@ $< eco/power_extract.tcl eco/power_top_repair.tcl eco/power_repair.tcl eco/power_sizing.tcl $(TOP_SDC) $(TOP_COMMON)
+$(POWER_STAMPS)/top_route.hash: $(POWER_STAMPS)/top_size.hash $(POWER_TILE_BUILD)/farrow_tile.lef FORCE
+	@$(STAMP) $@ $< $(POWER_TILE_BUILD)/farrow_tile.lef eco/power_top_route.tcl eco/power_sizing.tcl eco/power_reroute.tcl \
+	  eco/power_edges.tcl flow/common/fill.tcl $(TOP_FLOW)/layout_settings.tcl $(TOP_SDC) $(TOP_COMMON)
+$(POWER_STAMPS)/top_relink.hash: $(POWER_STAMPS)/top_route.hash FORCE
+	@$(STAMP) $@ $< eco/power_top_relink.tcl $(TOP_COMMON)
+$(POWER_STAMPS)/top_repair.hash: $(POWER_STAMPS)/top_relink.hash $(POWER_STAMPS)/floors_settings.txt FORCE
+	@$(STAMP) $@ $< $(POWER_STAMPS)/floors_settings.txt eco/power_extract.tcl eco/power_top_repair.tcl eco/power_repair.tcl \
+	  eco/power_sizing.tcl eco/power_top_floors.tcl eco/power_icg_liberty.py constraints/roach_tsc.shift.sdc $(TOP_SDC) $(TOP_COMMON)
 $(POWER_STAMPS)/top_gds.hash: $(POWER_STAMPS)/top_repair.hash $(POWER_TILE_BUILD)/6_final.gds FORCE
 	@$(STAMP) $@ $< $(POWER_TILE_BUILD)/6_final.gds flow/common/gds.py flow/common/gds_picture.py
 
@@ -109,20 +121,35 @@ $(POWER_TOP_BUILD)/6_sized.odb: $(POWER_STAMPS)/top_size.hash | $(LANE_HOLD_BUIL
 	@$(RUN) power-top-size $(POWER_LOGS)/top_size.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_size.tcl
 
 # The detailed route runs alone: the lane hold ECO's ran out of memory beside a sign-off run.
-# Then the nets at the tiles' edges are routed again where the recovered
-# tile's abstract blocks more, and the top is read from its DEF against that
-# abstract, with one more detailed route of those nets.
+# It routes the nets at the tiles' edges again too, where the recovered
+# tile's abstract blocks more, and the top is then read from its DEF against
+# that abstract.
 $(POWER_TOP_BUILD)/6_filled.odb: $(POWER_STAMPS)/top_route.hash | $(POWER_TOP_BUILD)/6_sized.odb
 	@$(RUN) power-top-route $(POWER_LOGS)/top_route.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_route.tcl
 
 $(POWER_TOP_BUILD)/6_relinked.odb: $(POWER_STAMPS)/top_relink.hash | $(POWER_TOP_BUILD)/6_filled.odb
-	@$(RUN) power-top-edges $(POWER_LOGS)/top_edges.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_edges.tcl
 	@$(RUN) power-top-relink $(POWER_LOGS)/top_relink.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_relink.tcl
 
+# Then release 1.1's worst slack is held in each mode and corner, one
+# session each, as sign-off times them; the last session writes the final top.
 $(POWER_TOP_BUILD)/6_final.odb: $(POWER_STAMPS)/top_repair.hash | $(POWER_TOP_BUILD)/6_relinked.odb
 	@$(RUN) power-top-extract $(POWER_LOGS)/top_extract.log $(POWER_TOP_ENV) POWER_EXTRACT_TOP=1 POWER_EXTRACT_DB=6_relinked.odb \
 	  $(OPENROAD) -exit eco/power_extract.tcl
 	@$(RUN) power-top-repair $(POWER_LOGS)/top_repair.log $(POWER_TOP_ENV) $(OPENROAD) -exit eco/power_top_repair.tcl
+	@rm -rf $(POWER_ICG_LIBERTY) $(POWER_TOP_BUILD)/reports/power_top_floors.tsv
+	@$(RUN) power-icg-liberty $(POWER_LOGS)/icg_liberty.log $(PYTHON_EXE) eco/power_icg_liberty.py $(POWER_ICG_LIBERTY) \
+	  $(foreach corner,SS TT FF,$(foreach vt,LVT SLVT RVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+	@set -- $(POWER_TOP_RELEASE_SLACKS); db=$(POWER_TOP_BUILD)/6_repaired.odb; \
+	while [ $$# -gt 0 ]; do \
+	  mode=$$1; corner=$$2; floor=$$(awk "BEGIN { print $$3 - $(POWER_TOP_FLOOR_ALLOWANCE) }"); shift 3; \
+	  out=$(POWER_TOP_BUILD)/6_floors_$${mode}_$${corner}.odb; last=0; \
+	  if [ $$# -eq 0 ]; then out=$(POWER_TOP_BUILD)/6_final.odb; last=1; fi; \
+	  $(RUN) power-top-floors-$$mode-$$corner $(POWER_LOGS)/top_floors_$${mode}_$${corner}.log $(POWER_TOP_ENV) \
+	    POWER_FLOORS_MODE=$$mode POWER_FLOORS_CORNER=$$corner POWER_FLOORS_SETUP=$$floor POWER_FLOORS_IN=$$db \
+	    POWER_FLOORS_OUT=$$out POWER_FLOORS_TABLE=$(POWER_TOP_BUILD)/reports/power_top_floors.tsv \
+	    POWER_FLOORS_LIBERTY=$(POWER_ICG_LIBERTY) POWER_FLOORS_LAST=$$last $(OPENROAD) -exit eco/power_top_floors.tcl || exit 1; \
+	  db=$$out; \
+	done; rm -f $(POWER_TOP_BUILD)/6_floors_*.odb
 
 $(POWER_TOP_BUILD)/6_final.gds: $(POWER_STAMPS)/top_gds.hash | $(POWER_TOP_BUILD)/6_final.odb
 	@$(RUN) power-top-gds $(POWER_LOGS)/top_gds.log klayout -b -r flow/common/gds.py -rd design=roach_tsc \

@@ -1,27 +1,15 @@
-# Roach-TSC top power recovery, the top's wires at the recovered tiles' edges
+# Power recovery, the recovered tile's abstract at the top's wires
 
 # The top was routed against release 1.0's tile abstract, which the
 # database keeps, and the recovered tile's abstract blocks a little more:
-# every obstruction reaches 50.639 um for 50.603 in run power-tile-3. Run
-# power-top-3's first sign-off on the new abstract found 14 spacing markers
-# on M2 to M5 at the tiles' east edges. The difference is added to the
-# master here, so that the router sees it, the nets that come within a
-# spacing of it lose their wires, and they are routed again. The next stage
-# (eco/power_top_relink.tcl) then reads the top against the new abstract
-# itself.
-
-source flow/roach_tsc/setup.tcl
-source flow/roach_tsc/layout_settings.tcl
-set start [clock seconds]
-set eco_build $::env(ECO_BUILD_DIR)
-set reports $eco_build/reports
-read_db $eco_build/6_filled.odb
-foreach corner {SS FF} {
-  foreach lib [liberty_files $corner RVT] {
-    read_liberty -corner $corner $lib
-  }
-}
-set block [ord::get_db_block]
+# every obstruction reaches 50.639 um for 50.603 in run power-tile-3, and
+# the RVT implants are new. Run power-top-3's first sign-off on the new
+# abstract found 14 spacing markers on M2 to M5 at the tiles' east edges.
+# The route stage (eco/power_top_route.tcl) therefore adds the difference
+# to the master, so that the router sees it, and takes the wires off the
+# nets that come within a spacing of it, before its detailed route; the
+# relink stage (eco/power_top_relink.tcl) then reads the top against the
+# new abstract itself.
 
 # Obstructions of a macro in a LEF
 proc lef_obstructions {lef macro} {
@@ -120,37 +108,34 @@ proc grow_obstructions {master lef} {
   return $added
 }
 
-# The tiles' obstructions in the top's coordinates, by layer
-# A mirrored tile has its obstructions on the other side of its box.
-proc block_obstructions {block master_name} {
-  set boxes [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] ne $master_name} {
-      continue
-    }
-    set bbox [$inst getBBox]
-    set orient [$inst getOrient]
-    foreach box [$master getObstructions] {
-      set layer [[$box getTechLayer] getName]
-      if {$orient in {MY R180}} {
-        set x0 [expr {[$bbox xMax] - [$box xMax]}]
-        set x1 [expr {[$bbox xMax] - [$box xMin]}]
-      } else {
-        set x0 [expr {[$bbox xMin] + [$box xMin]}]
-        set x1 [expr {[$bbox xMin] + [$box xMax]}]
+# The added boxes in the top's coordinates, by layer, as the tiles stand
+# A mirrored tile has its boxes on the other side of its box.
+proc tile_strips {block master_name added} {
+  set strips [dict create]
+  dict for {layer rects} $added {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} {
+        continue
       }
-      if {$orient in {MX R180}} {
-        set y0 [expr {[$bbox yMax] - [$box yMax]}]
-        set y1 [expr {[$bbox yMax] - [$box yMin]}]
-      } else {
-        set y0 [expr {[$bbox yMin] + [$box yMin]}]
-        set y1 [expr {[$bbox yMin] + [$box yMax]}]
+      set bbox [$inst getBBox]
+      set orient [$inst getOrient]
+      foreach rect $rects {
+        lassign $rect a0 b0 a1 b1
+        if {$orient in {MY R180}} {
+          set x0 [expr {[$bbox xMax] - $a1}]; set x1 [expr {[$bbox xMax] - $a0}]
+        } else {
+          set x0 [expr {[$bbox xMin] + $a0}]; set x1 [expr {[$bbox xMin] + $a1}]
+        }
+        if {$orient in {MX R180}} {
+          set y0 [expr {[$bbox yMax] - $b1}]; set y1 [expr {[$bbox yMax] - $b0}]
+        } else {
+          set y0 [expr {[$bbox yMin] + $b0}]; set y1 [expr {[$bbox yMin] + $b1}]
+        }
+        dict lappend strips $layer [list $x0 $y0 $x1 $y1]
       }
-      dict lappend boxes $layer [list $x0 $y0 $x1 $y1]
     }
   }
-  return $boxes
+  return $strips
 }
 
 # Signal and clock nets with a wire or via on a layer within margin of an obstruction
@@ -205,69 +190,3 @@ proc nets_at_obstructions {block boxes margin} {
   }
   return $nets
 }
-
-set master [[ord::get_db] findMaster farrow_tile]
-set added [grow_obstructions $master $tile_views/farrow_tile.lef]
-puts "POWER farrow_tile: [llength [concat {*}[dict values $added]]] boxes added on [join [dict keys $added] {, }]"
-
-# Nets within a spacing of the added boxes
-# The boxes are taken in the top's coordinates, as the tiles stand.
-set strips [dict create]
-dict for {layer rects} $added {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "farrow_tile"} {
-      continue
-    }
-    set bbox [$inst getBBox]
-    set orient [$inst getOrient]
-    foreach rect $rects {
-      lassign $rect a0 b0 a1 b1
-      if {$orient in {MY R180}} {
-        set x0 [expr {[$bbox xMax] - $a1}]; set x1 [expr {[$bbox xMax] - $a0}]
-      } else {
-        set x0 [expr {[$bbox xMin] + $a0}]; set x1 [expr {[$bbox xMin] + $a1}]
-      }
-      if {$orient in {MX R180}} {
-        set y0 [expr {[$bbox yMax] - $b1}]; set y1 [expr {[$bbox yMax] - $b0}]
-      } else {
-        set y0 [expr {[$bbox yMin] + $b0}]; set y1 [expr {[$bbox yMin] + $b1}]
-      }
-      dict lappend strips $layer [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
-set near [nets_at_obstructions $block $strips $margin]
-set channel [open $reports/6_edge_nets.txt w]
-puts $channel [join [lsort [lmap net $near {$net getName}]] "\n"]
-close $channel
-puts "POWER [llength $near] nets within 0.1 um of the added boxes lose their wires"
-
-if {[llength $near]} {
-  set_routing_layers -signal ${top_min_routing_layer}-${top_max_routing_layer} -clock $clock_routing_layers
-  set_global_routing_layer_adjustment ${top_min_routing_layer}-${top_max_routing_layer} $route_layer_adjustment
-  global_route -start_incremental
-  foreach net $near {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental -congestion_report_file $reports/6_edge_congestion.rpt
-
-  # The clock nets' spacing rules are set aside for the detailed route, as
-  # in the route stage, and restored after it.
-  set ruled_nets {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      lappend ruled_nets [list $net $rule]
-      $net setNonDefaultRule NULL
-    }
-  }
-  set_thread_count $route_threads
-  detailed_route -output_drc $reports/6_edge_drc.rpt -droute_end_iter 64 -verbose 1
-  foreach pair $ruled_nets {
-    lassign $pair net rule
-    $net setNonDefaultRule $rule
-  }
-}
-write_def $eco_build/6_edges.def
-stage_done edges $start

@@ -396,6 +396,7 @@ signoff:
 	  part power-top-signoff power-top-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - $(SIGNOFF_SIM_THREADS) )); \
 	  wait $$side; \
 	  part power-own-logic power-own-logic & \
+	  part power-slack-margins power-slack-margins & \
 	  part power-layout-checks power-layout-checks & \
 	  part power-views power-views & \
 	  part power-pictures power-pictures & \

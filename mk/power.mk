@@ -219,6 +219,16 @@ POWER_OWN_TARGET_MW := 14.85
 power-top-signoff: $(POWER_TOP_BUILD)/6_final.gds
 	$(SIGNOFF) run $(POWER_TOP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/roach_tsc_power
 
+# Hold the worst slack of each level, mode and corner to release 1.1's less 1 ps
+# The references come from make-signoff-11's runs (tests/layout/slack_margin.py --figures).
+.PHONY: power-slack-margins
+power-slack-margins:
+	@$(PYTHON_EXE) tests/layout/slack_margin.py build/signoff/farrow_tile_power/timing \
+	  --reference tests/layout/slack_release_1_1_tile.tsv --label "tile "; tile=$$?; \
+	$(PYTHON_EXE) tests/layout/slack_margin.py build/signoff/roach_tsc_power/timing \
+	  --reference tests/layout/slack_release_1_1_top.tsv --label "top "; top=$$?; \
+	test $$tile -eq 0 -a $$top -eq 0
+
 .PHONY: power-own-logic power-sim-checks power-layout-checks power-views
 power-own-logic:
 	@$(MAKE) --no-print-directory power-breakdown POWER_BREAKDOWN_TILE=build/signoff/farrow_tile_power \

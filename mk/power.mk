@@ -163,6 +163,14 @@ $(POWER_TOP_BUILD)/6_final.gds: $(POWER_STAMPS)/top_gds.hash | $(POWER_TOP_BUILD
 power-tile-signoff: $(POWER_TILE_BUILD)/6_final.gds $(POWER_TILE_BUILD)/farrow_tile.lef
 	$(SIGNOFF) run $(POWER_TILE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/farrow_tile_power
 
+# The release bars on both recovered levels, each run in a folder of its own
+# Run after make signoff, on the same build; an open item fails here.
+.PHONY: power-release
+power-release:
+	$(SIGNOFF) run $(POWER_TILE_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/farrow_tile_power_release; tile=$$?; \
+	$(SIGNOFF) run $(POWER_TOP_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/roach_tsc_power_release; top=$$?; \
+	test $$tile -eq 0 -a $$top -eq 0
+
 # Break a sign-off run's power down by group and unit
 # The leakage at SS 100 C is read from each run's layout netlist.
 POWER_BREAKDOWN_TILE ?= build/signoff/farrow_tile

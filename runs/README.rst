@@ -469,3 +469,23 @@ are given once global and detailed routing have run.
      - 0 routing violations; drc 0 beyond the stock rules, lvs pass
      - 18,332 cells resized, 18,999 nets rerouted
      - ``power_recovery.rst``
+   * - power-tile-4
+     - farrow_tile (recovered)
+     - the tile's recovery through make on a build folder of its own (commit 2b8350c): the same sizing as power-tile-3, M1 and first vias only for crossing nets (10), extraction with the platform's via resistance, repair of 1,260 cells; sign-off OPEN, 27 checks pass, goals (10.973 mW against 10.65) and record open; every mode and corner within the slack margin check
+     - +5.1 (TT +104.7, FF +155.1)
+     - 0
+     - +30.5 (FF +8.5)
+     - 0
+     - 0 routing violations; drc 0 beyond the stock rules, lvs pass
+     - 11,996 cells resized, 11,097 nets rerouted
+     - ``power_recovery.rst``
+   * - power-top-4
+     - roach_tsc (recovered)
+     - the top's recovery through make (commit 2b8350c) with power-tile-3's views: the same sizing as power-top-3, one detailed route for the resized cells' nets and the 33 at the tiles' grown obstructions, no crossing nets, repair of 239 cells on the flow's extraction (now equal to sign-off's), floor sessions per mode and corner (32 cells at TT); sign-off OPEN, 28 checks pass, levels, goals (239.80 mW against 234.6) and record open; own logic 15.02 mW; every mode and corner within 1 ps of release 1.1's slack or above; clock arrivals within 0.4 ps
+     - +5.4 (TT +178.5, FF +239.2)
+     - 0
+     - +18.5 (FF +7.7)
+     - 0
+     - 0 routing violations; drc 0 beyond the stock rules, lvs pass
+     - 18,315 cells resized, 16,803 nets rerouted
+     - ``power_recovery.rst``

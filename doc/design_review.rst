@@ -315,7 +315,10 @@ power recovery run record.
        power-layout-checks``, port registers of both levels within 20.2 ps
        (SS) and 15.5 ps (FF) of their mean; run power-top-3: the same 139
        pads, sign-off ``frozen``, ``slack`` (hold +7.3 ps at FF) and
-       ``clocks`` passed
+       ``clocks`` passed; run power-top-4: the same pads, ``frozen``,
+       ``slack`` (hold +7.7 ps at FF) and ``clocks`` passed, and the floor
+       sessions leave the clock network and the lane hold gate's pads
+       alone
    * - P4
      - medium
      - Downsized tile leaf buffers add 20 ps at SS, the latest tile
@@ -329,4 +332,5 @@ power recovery run record.
        tests/layout/clock_release_1_1.tsv`` (figures of make-signoff-11),
        seen to fail on a reference moved by 4.4 ps; ``make
        power-layout-checks`` on runs power-tile-1 and power-top-1: every
-       figure within 0.8 ps; on power-tile-3 and power-top-3 within 0.6 ps
+       figure within 0.8 ps; on power-tile-3 and power-top-3 within 0.6 ps;
+       on power-tile-3 and power-top-4 within 0.4 ps

@@ -48,21 +48,22 @@ known weaknesses.
 Change 2, the power recovery that is to become release 1.2, is under way
 and not released. Its stages (`make power-tile`, `make power-top`), the
 breakdown of release 1.1's power (`make power-breakdown`) and the attempts
-are in `runs/power_recovery.rst`. The tile's best attempt (run
-power-tile-3) passes every sign-off check of its configuration
-(`signoff/farrow_tile_power.toml`) but the power goal and the record: 10.970 mW against
-the 10.65 mW target (release 1.1: 11.835 mW); after three attempts that
-target stays listed, since the cells left at their released drive stand
-on paths that the setup floor has reached. The top's best attempt (run
-power-top-3) passes 28 sign-off checks (DRC, LVS, routing, macros, frozen,
-slack among them) and leaves levels, goals and record open: 239.80 mW
-against 234.6 mW (release 1.1: 255.17 mW), its own logic 15.02 mW against
-14.85 mW; the clock arrivals stay within 0.6 ps of release 1.1's. Its
-worst setup slack at TT and FF and in shift mode fell 5.9 to 9.5 ps below
-release 1.1's, past the plan's 1 ps (paths with over 150 ps left).
-Flat timing of both levels passes at +5.0 ps (SS).
-These misses are listed in `signoff/pending`. `make signoff` now builds
-release 1.2 (not yet run in full); `make signoff-release-1-1` runs release
+are in `runs/power_recovery.rst`. Both power targets stay listed after
+three attempts each. The tile's best (run power-tile-3, 10.970 mW; 10.973
+mW in run power-tile-4 through make) passes every sign-off check of its
+configuration (`signoff/farrow_tile_power.toml`) but the power goal and
+the record, against the 10.65 mW target (release 1.1: 11.835 mW), since
+the cells left at their released drive stand on paths that the setup floor
+has reached. The top (runs power-top-3 and power-top-4, 239.80 mW against
+234.6 mW; release 1.1: 255.17 mW) passes 28 sign-off checks (DRC, LVS,
+routing, macros, frozen, slack among them) and leaves levels, goals and
+record open; its own logic is 15.02 mW against 14.85 mW. In run
+power-top-4, through make, the worst setup and hold slack of every mode
+and corner of both levels stays at or above release 1.1's less 1 ps
+(`make power-slack-margins`), the clock arrivals within 0.4 ps of release
+1.1's, and flat timing passes. These misses are listed in
+`signoff/pending`. `make signoff` now builds release 1.2 (not yet run in
+full from an empty build folder); `make signoff-release-1-1` runs release
 1.1's sign-off as make-signoff-11 did.
 
 | Target | Specification | Run make-signoff-11 (release 1.1) | State |
@@ -149,6 +150,8 @@ changed design.
 | `make power-tile`, `make power-top` | the power recovery ECOs on release 1.0's tile and release 1.1's changed top, in `build/farrow_tile_power` and `build/roach_tsc_power` |
 | `make power-tile-signoff`, `make power-top-signoff`, `make power-own-logic` | `signoff run` on the recovered levels, and the top's own logic against its target |
 | `make power-sim-checks`, `make power-layout-checks`, `make power-views`, `make power-pictures`, `make power-drc-windows` | the own scripts, hand-off views, pictures and DRC window coverage of the recovered levels |
+| `make power-slack-margins` | each recovered level's worst setup and hold slack per mode and corner against release 1.1's less 1 ps |
+| `make power-release` | `signoff run --release` on both recovered levels, each in a folder of its own (after `make signoff`) |
 
 `make signoff` runs its parts in this order, each into its own log under
 `build/signoff/parts/`: the tile to its views and the check of its layout
@@ -157,9 +160,10 @@ thread) beside the top's build (8 threads, detailed routing on 14); then
 the lane hold ECO alone (14 threads) and the check of all released
 layouts; then the recovered tile's routing alone, its sign-off beside the
 recovered top's sizing, the recovered top's routing alone, its sign-off
-beside its netlist simulations (4 threads), the top's own logic against
-14.85 mW, the layout checks, the views and the pictures. The recovery
-parts are skipped when a released layout differs.
+beside its netlist simulations (4 threads), and then side by side the
+top's own logic against 14.85 mW, the slack margins, the layout checks,
+the views and the pictures. The recovery parts are skipped when a released
+layout differs.
 `make signoff-release-1-1` runs the parts of release 1.1's run: the tile's
 sign-off beside the top's build, the lane hold ECO, each top's sign-off
 beside its netlist simulations, the layout checks and the views.

@@ -244,6 +244,35 @@ IR drop, summed (VDD, VSS)          2.52%, 2.34%
 The drop limit is 3% per rail, shared as 0.5% in the tile and 2.5% in the
 top.
 
+What release 1.2 changes for integration
+----------------------------------------
+
+Release 1.2 is not made yet; the figures below come from run power-top-4
+(with power-tile-3's tile), the latest recovery through make, and the
+release run will replace them. For integration it is a drop-in for
+release 1.1:
+
+- The same LEF pins, pin order, outline and logic as release 1.1's changed
+  top (sign-off's ``frozen`` check), so the ports, port budgets, register
+  map and ID (0x54530115) stay as they are.
+- New Liberty views of the block (and of the tile inside it), written by
+  the same view stage from the recovered databases; their arcs are within
+  5 ps of the routed timing (``make power-views``).
+- The layout holds RVT cells as well as LVT and SLVT ones. The GDS merges
+  all three libraries; a chip-level flat netlist analysis needs the RVT
+  Liberty views beside the others.
+- Power at TT on the sustained workload 239.8 mW for 255.2 mW: tiles
+  175.5 mW (16 x 10.97 mW), SRAMs 49.3 mW as before, the top's own logic
+  15.0 mW for 16.6 mW.
+- IR drop, top VDD and VSS 2.11% and 1.96% (release 1.1: 2.27% and
+  2.12%); summed with the tile's, 2.38% and 2.19%.
+- Clock arrivals: the earliest, mean and latest tile register and the port
+  registers' mean of both levels within 0.4 ps of release 1.1's at SS, TT
+  and FF; sign-off's insertion 544.9 ps and skew 46.9 ps (release 1.1:
+  544.2 and 46.2 ps).
+- Worst slacks of every mode and corner at or above release 1.1's less
+  1 ps: setup +5.4 ps at SS, hold +7.7 ps at FF.
+
 Bit-exact model
 ---------------
 

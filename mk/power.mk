@@ -275,12 +275,17 @@ power-pictures:
 	  $(POWER_TOP_BUILD)/reports/recovery_boxes.tsv $(POWER_TOP_BUILD)/reports/roach_tsc_recovery.png \
 	  --title "roach_tsc, power recovery" --width 800
 
-# Find the DRC windows over the changed cells of release 1.2's top
+# Find the DRC windows over the changed cells of release 1.2's tile and top
 # Name further draws (signoff run --only drc --seed N, each with its own
-# --out) in POWER_DRC_DRAWS.
+# --out) in POWER_DRC_TILE_DRAWS and POWER_DRC_DRAWS.
+POWER_DRC_TILE_DRAWS ?=
 POWER_DRC_DRAWS ?=
 power-drc-windows:
 	@mkdir -p build/power
+	$(OPENROAD) -python -exit tests/layout/drc_windows.py cells --start $(TILE_BUILD)/6_final.odb \
+	  --final $(POWER_TILE_BUILD)/6_final.odb --out build/power/tile_changed_cells.tsv --resized
+	$(PYTHON_EXE) tests/layout/drc_windows.py --drc build/signoff/farrow_tile_power/drc \
+	  $(foreach draw,$(POWER_DRC_TILE_DRAWS),--drc $(draw)/drc) --cells build/power/tile_changed_cells.tsv --label "change 2 tile"
 	$(OPENROAD) -python -exit tests/layout/drc_windows.py cells --start $(LANE_HOLD_BUILD)/6_final.odb \
 	  --final $(POWER_TOP_BUILD)/6_final.odb --out build/power/top_changed_cells.tsv --resized
 	$(PYTHON_EXE) tests/layout/drc_windows.py --drc build/signoff/roach_tsc_power/drc \

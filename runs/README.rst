@@ -489,3 +489,13 @@ are given once global and detailed routing have run.
      - 0 routing violations; drc 0 beyond the stock rules, lvs pass
      - 18,315 cells resized, 16,803 nets rerouted
      - ``power_recovery.rst``
+   * - power-top-5
+     - roach_tsc (recovered)
+     - the top's recovery through make, sizing included, against power-tile-4's views (commit b358e33 with the drawing target of the next): sizing, DEF and netlist byte for byte power-top-4's; sign-off OPEN, 28 checks pass, levels, goals (239.85 mW against 234.6) and record open; own logic 15.02 mW; slack margins, layout checks, views and netlist simulations pass; DRC draws of seeds 2 and 3 pass on it and on power-tile-4 (17,616 of 18,315 and 10,921 of 11,996 changed cells in a window of the three draws)
+     - +5.4 (TT +178.5, FF +239.2)
+     - 0
+     - +18.5 (FF +7.7)
+     - 0
+     - 0 routing violations; drc 0 beyond the stock rules in three draws, lvs pass
+     - 18,315 cells resized, 16,803 nets rerouted
+     - ``power_recovery.rst``

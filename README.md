@@ -54,14 +54,15 @@ mW in run power-tile-4 through make) passes every sign-off check of its
 configuration (`signoff/farrow_tile_power.toml`) but the power goal and
 the record, against the 10.65 mW target (release 1.1: 11.835 mW), since
 the cells left at their released drive stand on paths that the setup floor
-has reached. The top (runs power-top-3 and power-top-4, 239.80 mW against
-234.6 mW; release 1.1: 255.17 mW) passes 28 sign-off checks (DRC, LVS,
-routing, macros, frozen, slack among them) and leaves levels, goals and
-record open; its own logic is 15.02 mW against 14.85 mW. In run
-power-top-4, through make, the worst setup and hold slack of every mode
-and corner of both levels stays at or above release 1.1's less 1 ps
-(`make power-slack-margins`), the clock arrivals within 0.4 ps of release
-1.1's, and flat timing passes. These misses are listed in
+has reached. The top (runs power-top-3 to power-top-5, 239.80 to 239.85
+mW against 234.6 mW; release 1.1: 255.17 mW) passes 28 sign-off checks
+(DRC, LVS, routing, macros, frozen, slack among them) and leaves levels,
+goals and record open; its own logic is 15.02 mW against 14.85 mW. In
+runs power-top-4 and power-top-5, through make, the worst setup and hold
+slack of every mode and corner of both levels stays at or above release
+1.1's less 1 ps (`make power-slack-margins`), the clock arrivals within
+0.4 ps of release 1.1's, and flat timing passes; power-top-5 and
+power-tile-4 also pass DRC in two further draws. These misses are listed in
 `signoff/pending`. `make signoff` now builds release 1.2 (not yet run in
 full from an empty build folder); `make signoff-release-1-1` runs release
 1.1's sign-off as make-signoff-11 did.

@@ -321,22 +321,22 @@ early-top: $(EARLY_TILE_VIEWS)/farrow_tile.lef
 	$(MAKE) --no-print-directory top-synth TILE_VIEWS=$(EARLY_TILE_VIEWS) TOP_BUILD=$(EARLY_TOP_BUILD)
 	$(SIGNOFF) run signoff/roach_tsc.toml --early $(EARLY_TOP_BUILD)/1_synth.v --out build/signoff/early_roach_tsc
 
-test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile early-top lane-hold-test
+test: model-test bench-tile bench-top tile-place tile-gate tile-check early-tile early-top lane-hold-test phase-step-test
 	@echo "CI steps passed"
 
-# Sign-off of release 1.2
+# Sign-off of release 1.1.1
 # Every part runs even when an earlier one fails, so that one run lists all
 # misses. The recipe fails at the end if any part failed. Parts that do not
 # depend on each other run side by side, each into its own log under
 # build/signoff/parts. Releases 1.0 and 1.1 are built first and compared
-# with their released layouts, since the recovery ECOs start from them; the
-# tile's sizing runs beside the top's build and the recovered tile's
-# sign-off beside the top's sizing. Every detailed route of an ECO runs
-# alone: the lane hold ECO's (26 GB) ran out of memory beside a sign-off
-# run (make-signoff-10). Thread counts are pinned so that the run repeats:
-# the top builds on 8 threads and routes on 14, as in run exp-clock3, and
-# each sign-off run takes the cores that the part beside it leaves.
-# Releases 1.0 and 1.1 are signed off by make signoff-release-1-1.
+# with their released layouts, since the phase step ECO starts from release
+# 1.1's changed top. The tile's sign-off runs beside the top's build. Every
+# detailed route of an ECO runs alone: the lane hold ECO's (26 GB) ran out
+# of memory beside a sign-off run (make-signoff-10). Thread counts are
+# pinned so that the run repeats: the top builds on 8 threads and routes on
+# 14, as in run exp-clock3, and each sign-off run takes the cores that the
+# part beside it leaves. Releases 1.0 and 1.1 are signed off by make
+# signoff-release-1-1, and the power recovery stages by their own targets.
 
 SIGNOFF_LOG := build/signoff/make_signoff.log
 SIGNOFF_PARTS_LOG := build/signoff/parts
@@ -379,27 +379,19 @@ signoff:
 	}; \
 	part tile tile; \
 	part release-check-tile release-check RELEASE_CHECK=$(TILE_BUILD)/; \
-	if released power-tile-size; then \
-	  part power-tile-size power-tile-size POWER_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
-	fi; \
+	part tile-signoff tile-signoff SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) & side=$$!; \
 	part top top TOP_THREADS=$(SIGNOFF_TOP_THREADS) TOP_ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS); \
-	wait; \
+	wait $$side; \
 	part lane-hold lane-hold LANE_HOLD_THREADS=$(SIGNOFF_ECO_THREADS) LANE_HOLD_ROUTE_THREADS=$(SIGNOFF_ECO_THREADS); \
 	part release-check release-check; \
-	if released recovery; then \
-	  part power-tile power-tile POWER_THREADS=$(SIGNOFF_ECO_THREADS); \
-	  part power-tile-signoff power-tile-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - 1 )) & side=$$!; \
-	  part power-top-size power-top-size POWER_THREADS=1; \
+	if released phase-step; then \
+	  part phase-step-synth phase-step-synth; \
+	  part phase-step phase-step PHASE_STEP_THREADS=$(SIGNOFF_ECO_THREADS) PHASE_STEP_ROUTE_THREADS=$(SIGNOFF_ECO_THREADS); \
+	  part phase-step-sim-checks phase-step-sim-checks SIM_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
+	  part phase-step-signoff phase-step-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - $(SIGNOFF_SIM_THREADS) )); \
 	  wait $$side; \
-	  part power-top power-top POWER_THREADS=$(SIGNOFF_ECO_THREADS) POWER_ROUTE_THREADS=$(SIGNOFF_ECO_THREADS); \
-	  part power-sim-checks power-sim-checks SIM_THREADS=$(SIGNOFF_SIM_THREADS) & side=$$!; \
-	  part power-top-signoff power-top-signoff SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) - $(SIGNOFF_SIM_THREADS) )); \
-	  wait $$side; \
-	  part power-own-logic power-own-logic & \
-	  part power-slack-margins power-slack-margins & \
-	  part power-layout-checks power-layout-checks & \
-	  part power-views power-views & \
-	  part power-pictures power-pictures & \
+	  part phase-step-layout-checks phase-step-layout-checks & \
+	  part phase-step-views phase-step-views & \
 	  wait; \
 	fi; \
 	$(SIGNOFF_END)

@@ -1,4 +1,4 @@
-# Lane hold region picture
+# ECO region picture
 
 import csv
 import sys
@@ -8,6 +8,8 @@ import klayout.lay as klay
 
 source, target = sys.argv[1:3]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+change = sys.argv[4] if len(sys.argv) > 4 else "lane_hold"
+registers = {"lane_hold": "mask registers", "phase_step": "phase step registers"}[change]
 print(f"PICTURE reading {source}")
 
 # Pick fill and frame colours, in drawing order
@@ -32,14 +34,14 @@ cell_labels = [
     ("macro", "macros"),
     ("cell", "old cells"),
     ("new", "patch logic, hold buffers"),
-    ("register", "mask registers"),
+    ("register", registers),
     ("clock", "clock gate, clock pads"),
 ]
 
 # Load the boxes by kind
 layout = kdb.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("lane_hold_region")
+top = layout.create_cell(f"{change}_region")
 layers = {kind: layout.layer(number + 1, 0) for number, kind in enumerate(styles)}
 counts = dict.fromkeys(styles, 0)
 window = None
@@ -105,7 +107,7 @@ y = add_legend_row([(kind, text) for kind, text in cell_labels if counts[kind]],
 add_legend_row(wire_labels + [("scale", f"{scale} um")], y)
 
 # Title the picture
-add_text(f"lane hold ECO region at ({window.left:.1f}, {window.bottom:.1f}) um", window.left, window.top + text_height)
+add_text(f"{change.replace('_', ' ')} ECO region at ({window.left:.1f}, {window.bottom:.1f}) um", window.left, window.top + text_height)
 
 # Stack the layers, last drawn on top
 view = klay.LayoutView()

@@ -1,4 +1,4 @@
-# Lane hold region boxes
+# ECO region boxes
 
 import re
 import sys
@@ -7,12 +7,20 @@ from collections import Counter
 import odb
 
 database_path, net_list, target = sys.argv[1:4]
+change = sys.argv[4] if len(sys.argv) > 4 else "lane_hold"
 margin = 15.0
-new_kinds = [
-    ("register", re.compile(r"lms_hold\\?\[")),
-    ("clock", re.compile(r"sequencer\.hold_gate\.gate$|clock_pad_lane_hold")),
-    ("new", re.compile(r"lane_hold_")),
-]
+changes = {
+    "lane_hold": [
+        ("register", re.compile(r"lms_hold\\?\[")),
+        ("clock", re.compile(r"sequencer\.hold_gate\.gate$|clock_pad_lane_hold")),
+        ("new", re.compile(r"lane_hold_")),
+    ],
+    "phase_step": [
+        ("register", re.compile(r"capture\.phase_step\\?\[")),
+        ("new", re.compile(r"phase_step_")),
+    ],
+}
+new_kinds = changes[change]
 routing_layers = {f"M{number}" for number in range(1, 8)}
 skipped_types = {"CORE_SPACER", "CORE_WELLTAP"}
 
@@ -46,10 +54,10 @@ def microns(rect):
 instances = list(block.getInsts())
 new_cells = [(new_kind(inst.getName()), microns(inst.getBBox())) for inst in instances if new_kind(inst.getName())]
 if not new_cells:
-    sys.exit(f"PICTURE no lane hold cells in {database_path}")
+    sys.exit(f"PICTURE no {change} cells in {database_path}")
 counts = Counter(kind for kind, _ in new_cells)
 print(f"PICTURE {len(new_cells)} new cells: {counts['new']} logic and hold buffers, "
-      f"{counts['register']} mask registers, {counts['clock']} clock gate and pads")
+      f"{counts['register']} registers, {counts['clock']} clock gate and pads")
 
 # Frame their bounding box, clipped to the die
 die = microns(block.getDieArea())

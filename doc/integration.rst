@@ -11,14 +11,16 @@ run named in the README.
 
 Release 1.1 (see the README) is release 1.0's top with change 1, the lane
 hold, made as an ECO: the same tiles, SRAMs, pins, outline and power grid,
-with 130 cells added in the west band. Integrate release 1.1's changed top.
-Release 1.2, the same block with less power at the same pins, outline and
-clock arrivals, is in preparation and not released (power recovery run
-record); until it is, nothing in these notes changes.
-Its register map is the Roach-TSC interface
-document as the lane hold patch leaves it (``make lane-hold-src`` writes it
-to ``build/lane_hold/src/doc/interface.rst``). It differs from release 1.0
-in two registers:
+with 130 cells added in the west band. Change 3 mends the correlator's phase
+step on release 1.1's changed top, again as an ECO, and becomes release
+1.1.1 once its release run has been made (see the README). It changes no
+pin, register or ID value, and what it changes for integration is given
+below.
+
+The register map is the Roach-TSC interface document as the phase step
+patch leaves it (``make phase-step-src`` writes it to
+``build/phase_step/src/doc/interface.rst``). It differs from release 1.0 in
+two registers:
 
 =======  ========  ======  ===================  ========================================
 Address  Name      Access  Reset                Contents
@@ -244,34 +246,26 @@ IR drop, summed (VDD, VSS)          2.52%, 2.34%
 The drop limit is 3% per rail, shared as 0.5% in the tile and 2.5% in the
 top.
 
-What release 1.2 changes for integration
-----------------------------------------
+What the phase step change does for integration
+-----------------------------------------------
 
-Release 1.2 is not made yet; the figures below come from run power-top-4
-(with power-tile-3's tile), the latest recovery through make, and the
-release run will replace them. For integration it is a drop-in for
-release 1.1:
+A correlation pass gives each pair the phase of the capture that
+CAP_FIRST_J names, with the reset values n_first 0 and A K 25 until the
+first selection after a compute reset ends (Roach-TSC specification,
+Correlation pass). Release 1.1 took the phase step from the capture unit's
+running product instead, so a pass after a compute reset, or after a stop
+early in a capture, or after a CAP_K write ahead of a stopped selection,
+added to the wrong accumulators, and an update that followed moved the
+delay words on them. The change adds four registers and their logic in the
+capture unit:
 
-- The same LEF pins, pin order, outline and logic as release 1.1's changed
-  top (sign-off's ``frozen`` check), so the ports, port budgets, register
-  map and ID (0x54530115) stay as they are.
-- New Liberty views of the block (and of the tile inside it), written by
-  the same view stage from the recovered databases; their arcs are within
-  5 ps of the routed timing (``make power-views``).
-- The layout holds RVT cells as well as LVT and SLVT ones. The GDS merges
-  all three libraries; a chip-level flat netlist analysis needs the RVT
-  Liberty views beside the others.
-- Power at TT on the sustained workload 239.8 mW for 255.2 mW: tiles
-  175.5 mW (16 x 10.97 mW), SRAMs 49.3 mW as before, the top's own logic
-  15.0 mW for 16.6 mW.
-- IR drop, top VDD and VSS 2.11% and 1.96% (release 1.1: 2.27% and
-  2.12%); summed with the tile's, 2.38% and 2.19%.
-- Clock arrivals: the earliest, mean and latest tile register and the port
-  registers' mean of both levels within 0.4 ps of release 1.1's at SS, TT
-  and FF; sign-off's insertion 544.9 ps and skew 46.9 ps (release 1.1:
-  544.2 and 46.2 ps).
-- Worst slacks of every mode and corner at or above release 1.1's less
-  1 ps: setup +5.4 ps at SS, hold +7.7 ps at FF.
+- The same LEF pins, pin order, outline and register map as release 1.1's
+  changed top (sign-off's ``frozen`` check), and ID still reads 0x54530115,
+  so software cannot tell the two apart by ID.
+- New Liberty views of the top, written by the same view stage from the
+  mended database (``make phase-step-views``). The tile is release 1.0's.
+- The scan chains of the four first phase registers are each one flop
+  longer.
 
 Bit-exact model
 ---------------

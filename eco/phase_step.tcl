@@ -96,8 +96,8 @@ set reset_root [[[register capture.count_gate.reset_n] findITerm QN] getNet]
 set step_flops {}
 set phase_flops {}
 for {set bit 0} {$bit < 4} {incr bit} {
-  lappend step_flops [register "capture.pair_step\[$bit\]"]
-  lappend phase_flops [register "capture.first_phase\[$bit\]"]
+  lappend step_flops [register "capture.pair_step\\\[$bit\\\]"]
+  lappend phase_flops [register "capture.first_phase\\\[$bit\\\]"]
 }
 
 # Start the incremental global route ahead of the edits
@@ -115,7 +115,7 @@ set touched_nets [dict create]
 set new_cells {}
 set step_flops_new {}
 for {set bit 0} {$bit < 4} {incr bit} {
-  set kind [expr {[lindex $reset_values $bit] ? {$_SDFF_PN1_} : {$_SDFF_PN0_}}]
+  set kind [lindex {{$_SDFF_PN0_} {$_SDFF_PN1_}} [lindex $reset_values $bit]]
   set flop [odb::dbInst_create $block $flop_master "capture.phase_step\\\[$bit\\\]$kind"]
   set phase_flop [lindex $phase_flops $bit]
   foreach pin {CLK SE} {
@@ -244,25 +244,17 @@ if {$best ne $reset_root} {
 }
 puts "ECO compute reset taken from [$best getName]"
 
-# Link each step register into the scan chain after its first phase register
+# Link each step register into the scan chain ahead of its first phase register
 for {set bit 0} {$bit < 4} {incr bit} {
-  set phase_net [[[lindex $phase_flops $bit] findITerm QN] getNet]
-  set link NULL
-  foreach iterm [$phase_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set link $iterm
-    }
-  }
-  if {$link eq "NULL"} {
-    error "no scan input on the net of [[lindex $phase_flops $bit] getName]"
-  }
+  set link [[lindex $phase_flops $bit] findITerm SI]
+  set chain_net [$link getNet]
   set flop [lindex $step_flops_new $bit]
   $link disconnect
   $link connect [[$flop findITerm QN] getNet]
-  [$flop findITerm SI] connect $phase_net
-  dict set touched_nets [$phase_net getName] $phase_net
+  [$flop findITerm SI] connect $chain_net
+  dict set touched_nets [$chain_net getName] $chain_net
 }
-puts "ECO step registers linked into the scan chains after the first phase registers"
+puts "ECO step registers linked into the scan chains ahead of the first phase registers"
 
 # Place each new cell at the mean of the cells that it shares nets with
 # A net with many loads pulls only by its driver.
@@ -363,16 +355,20 @@ set_wire_rc -signal -layers {M4 M5 M6 M7}
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 set endpoint_pins {}
-foreach flop $step_flops_new {
+foreach flop [concat $step_flops_new $phase_flops] {
   lappend endpoint_pins "[$flop getName]/D" "[$flop getName]/SI"
+}
+foreach flop $step_flops_new {
   foreach load [[[$flop findITerm QN] getNet] getITerms] {
-    if {![$load isOutputSignal]} {
-      foreach end [cone_ends [$load getInst]] {
-        if {![string match port:* $end]} {
-          foreach pin [get_pins -quiet -of_objects [get_cells $end] -filter "direction == input"] {
-            lappend endpoint_pins [get_full_name $pin]
-          }
-        }
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set load_inst [$load getInst]
+    set ends [expr {[is_sequential $load_inst] ? [list [$load_inst getName]] : [cone_ends $load_inst]}]
+    foreach end $ends {
+      set end_inst [$block findInst $end]
+      if {$end_inst ne "NULL" && [$end_inst findITerm D] ne "NULL"} {
+        lappend endpoint_pins "$end/D"
       }
     }
   }

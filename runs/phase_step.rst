@@ -1,0 +1,75 @@
+Phase step ECO
+==============
+
+Change 3 mends the correlator's phase step on release 1.1's changed top as
+an ECO. The RTL, model, testbench and document changes are the patch
+``eco/phase_step.patch``, which ``make phase-step-src`` applies to a copy of
+the lane hold sources under ``build/phase_step/src``. The ECO stage
+(``eco/phase_step.tcl``, ``make phase-step``) reads release 1.1's changed
+top and writes the mended top to ``build/roach_tsc_phase_step``, and
+``signoff/roach_tsc_phase_step.toml`` signs it off with the top's locked
+limits, a [frozen] table against release 1.1's changed top and goals on the
+size of the change.
+
+The fault
+---------
+
+A pass gives pair k the phase (n_first + A K k) mod 16, with n_first, A and
+K of the capture that CAP_FIRST_J names, and the reset values n_first 0 and
+A K 25 until the first selection after a compute reset ends (specification,
+Correlation pass, as the patch leaves it). In release 1.1, ``capture_unit``
+drove the correlator's ``phase_step`` straight from the product register
+``pair_step[3:0]``. A compute reset and every capture start clear that
+register, and the selection's four product cycles rebuild it from the
+current CAP_A and CAP_K, while ``first_phase`` and ``first_j`` change only
+when the selection ends. A pass then used a step that belonged to no
+capture:
+
+- after a compute reset, a step of 0, so the four slot phases of a word were
+  equal and the hit routing merged the four terms into one accumulator with
+  the last slot's sign;
+- after a stop at U + 24 or S, a step of 0 again, and after a stop at S + 1
+  a step of 5 at A = K = 5, a partial product;
+- after a stop later in the selection with CAP_K written since the last
+  capture, the new A K with the old n_first.
+
+The mend holds the step in a register of its own, ``phase_step[3:0]``, which
+loads from ``pair_step[3:0]`` together with ``first_phase`` and ``first_j``
+at the end of the selection and resets to 9 (25 mod 16).
+
+The test
+--------
+
+The top bench's new run ``+test=phase`` (in the patch) writes all 1,024
+words of both memory sets through the register window after the compute
+reset, with legal random slots, and checks the pass against the phases
+25k mod 16. It then runs the loop at CAP_A = CAP_K = 5 and stops it in
+cycles U + 24, S (U + 25) and S + 1, and, with CAP_K written from 5 to 9
+during the pass before, in cycles S + 3 and S + 8. After each stop it
+checks that CAP_FIRST_J kept its value and runs a pass over the memories
+against the phases of the capture that CAP_FIRST_J names. The bench times
+the CMD crossing at a repeating clock phase and reports the cycle in which
+each stop was performed; every stop fell in its intended cycle. A
+self-check fails where the data could not tell the rule from a step of 0,
+5 or 13.
+
+On release 1.1's RTL the run fails with 73 errors (seed 1) and 74 (seed
+2), all of them accumulator mismatches::
+
+  ERROR: pass with no capture since the compute reset: ACC[0] reads 12, model -6
+  ERROR: stop in cycle U + 24: ACC[0] reads 0, model -254
+  ERROR: stop in cycle S + 1: ACC[0] reads 230, model -254
+  ERROR: CAP_K change, stop in cycle S + 3: ACC[6] reads -248, model 246
+
+On the mended RTL it passes on seeds 1, 2, 3 and 5, as do the loop, hold,
+workload, datapath, ahb and reset_random runs. ``signoff run
+signoff/roach_tsc_phase_step.toml --only design,bench`` passes 14 of 14
+bench items; the ten runs take 60 s together, against 40 s that the bench
+check advises for gate simulation and mutants, since the phase run writes
+4,096 words through the bus.
+
+The model keeps the capture registers and the pass's phases in
+``CaptureSelection``, whose phases change only when a selection ends. Six
+new tests cover the pass after a compute reset, a stop before the
+selection ends, a write of CAP_A, CAP_K or CAP_N0 between capture and pass,
+and distinct phases in every word for every legal A and K (87 tests pass).

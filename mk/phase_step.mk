@@ -99,3 +99,15 @@ $(PHASE_STEP_BUILD)/reports/phase_step_region.png: $(PHASE_STEP_BUILD)/6_final.o
 	  $< $(PHASE_STEP_BUILD)/reports/6_rerouted_nets.txt $(@D)/phase_step_region.tsv phase_step
 	@$(RUN) phase-step-picture $(PHASE_STEP_LOGS)/6_picture.log $(PYTHON_EXE) eco/picture.py $(@D)/phase_step_region.tsv $@ 800 phase_step
 	@grep -h '^PICTURE' $(PHASE_STEP_LOGS)/6_picture_boxes.log $(PHASE_STEP_LOGS)/6_picture.log
+
+# Count the added cells that the sign-off DRC draws covered
+# PHASE_STEP_DRC_DRAWS names further sign-off runs of the same GDS, such
+# as signoff run --only drc --seed N into a folder of its own.
+PHASE_STEP_DRC_DRAWS ?=
+.PHONY: phase-step-drc-windows
+phase-step-drc-windows:
+	$(OPENROAD) -python -exit tests/layout/drc_windows.py cells --start $(LANE_HOLD_BUILD)/6_final.odb \
+	  --final $(PHASE_STEP_BUILD)/6_final.odb --out $(PHASE_STEP_BUILD)/reports/changed_cells.tsv
+	$(PYTHON_EXE) tests/layout/drc_windows.py --drc build/signoff/roach_tsc_phase_step/drc \
+	  $(foreach draw,$(PHASE_STEP_DRC_DRAWS),--drc $(draw)/drc) --cells $(PHASE_STEP_BUILD)/reports/changed_cells.tsv \
+	  --label "change 3"

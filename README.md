@@ -119,9 +119,9 @@ at both levels, the tile flow through placement with its gate
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the tile's floorplan and scan check,
 `signoff run --early` on the placed tile and the synthesized top, and on
-the lane hold patch's copy of the sources the model tests, the
-cycle-exact sequencer bench and `signoff run --only design,bench` of the
-changed design.
+the lane hold and phase step patches' copies of the sources the model
+tests, the cycle-exact sequencer bench and `signoff run --only
+design,bench` of each changed design.
 
 ## Build
 
@@ -132,7 +132,7 @@ changed design.
 | `make top-eco-vt` | the top's threshold-voltage ECO on the routed database (swaps only, no routing) |
 | `make top-eco` | the top's hold ECO on the routed database: buffers and incremental routing (run top-eco-3; not in the chain) |
 | `make top-corner-report` | the final top's timing one corner and one mode a session, as sign-off reads it |
-| `make signoff` | release 1.2: both levels and the lane hold ECO to GDS, the check of releases 1.0 and 1.1 against their hashes, the power recovery of both levels, `signoff run` on the recovered levels, and the own scripts below on them |
+| `make signoff` | release 1.1.1: both levels and the lane hold ECO to GDS, the check of releases 1.0 and 1.1 against their hashes, the phase step ECO, `signoff run` on the tile and the mended top, and the own scripts below on them |
 | `make signoff-release-1-1` | release 1.1's sign-off as make-signoff-11 ran it: the tile, release 1.0's top and the changed top, each signed off with its own scripts and views |
 | `make release-check` | the rebuilt layouts of releases 1.0 and 1.1 against `runs/release_hashes.sha256` |
 | `make sim-checks` | scan shift through every chain, four-state reset and latency per lane on the final netlists |
@@ -147,24 +147,29 @@ changed design.
 | `make lane-hold-signoff` | `signoff run` on the changed top (`signoff/roach_tsc_lane_hold.toml`) |
 | `make lane-hold-sim-checks`, `make lane-hold-layout-checks`, `make lane-hold-views` | the own scripts and the hand-off views on the changed top |
 | `make lane-hold-test` | the patched copy's model tests, sequencer bench and top bench (part of `make test`) |
+| `make phase-step-src` | a copy of the lane hold sources with the phase step patch applied, in `build/phase_step/src` |
+| `make phase-step-synth` | the mended top's synthesis and its register difference from release 1.1's netlist |
+| `make phase-step` | the phase step ECO on release 1.1's changed top, its GDS and pictures, in `build/roach_tsc_phase_step` |
+| `make phase-step-signoff` | `signoff run` on the mended top (`signoff/roach_tsc_phase_step.toml`) |
+| `make phase-step-sim-checks`, `make phase-step-layout-checks`, `make phase-step-views` | the own scripts and the hand-off views on the mended top |
+| `make phase-step-drc-windows` | which of the mended top's added cells the sign-off DRC draws covered (`PHASE_STEP_DRC_DRAWS` adds further draws) |
+| `make phase-step-test` | the mended copy's model tests, sequencer bench and top bench (part of `make test`) |
 | `make power-breakdown`, `make power-what-if` | power of a sign-off run by group, unit and kind with SS leakage, and the power with every cell swapped, in `build/power/breakdown` |
-| `make power-tile`, `make power-top` | the power recovery ECOs on release 1.0's tile and release 1.1's changed top, in `build/farrow_tile_power` and `build/roach_tsc_power` |
+| `make power-tile`, `make power-top` | the power recovery ECOs on release 1.0's tile and release 1.1's changed top, in `build/farrow_tile_power` and `build/roach_tsc_power` (out of `make signoff` and CI; last run through make at commit caf6749) |
 | `make power-tile-signoff`, `make power-top-signoff`, `make power-own-logic` | `signoff run` on the recovered levels, and the top's own logic against its target |
 | `make power-sim-checks`, `make power-layout-checks`, `make power-views`, `make power-pictures`, `make power-drc-windows` | the own scripts, hand-off views, pictures and DRC window coverage of the recovered levels |
 | `make power-slack-margins` | each recovered level's worst setup and hold slack per mode and corner against release 1.1's less 1 ps |
-| `make power-release` | `signoff run --release` on both recovered levels, each in a folder of its own (after `make signoff`) |
+| `make power-release` | `signoff run --release` on both recovered levels, each in a folder of its own |
 
 `make signoff` runs its parts in this order, each into its own log under
 `build/signoff/parts/`: the tile to its views and the check of its layout
-against release 1.0's hashes; then the recovered tile's sizing (one
-thread) beside the top's build (8 threads, detailed routing on 14); then
-the lane hold ECO alone (14 threads) and the check of all released
-layouts; then the recovered tile's routing alone, its sign-off beside the
-recovered top's sizing, the recovered top's routing alone, its sign-off
-beside its netlist simulations (4 threads), and then side by side the
-top's own logic against 14.85 mW, the slack margins, the layout checks,
-the views and the pictures. The recovery parts are skipped when a released
-layout differs.
+against release 1.0's hashes; then the tile's sign-off (7 cores) beside the
+top's build (8 threads, detailed routing on 14); then the lane hold ECO
+alone (14 threads) and the check of all released layouts; then the mended
+top's synthesis, the phase step ECO alone (14 threads), the mended top's
+sign-off beside its netlist simulations (4 threads), and then side by side
+the layout checks and the views. The phase step parts are skipped when a
+released layout differs.
 `make signoff-release-1-1` runs the parts of release 1.1's run: the tile's
 sign-off beside the top's build, the lane hold ECO, each top's sign-off
 beside its netlist simulations, the layout checks and the views.

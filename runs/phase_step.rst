@@ -73,3 +73,67 @@ The model keeps the capture registers and the pass's phases in
 new tests cover the pass after a compute reset, a stop before the
 selection ends, a write of CAP_A, CAP_K or CAP_N0 between capture and pass,
 and distinct phases in every word for every legal A and K (87 tests pass).
+
+The ECO stage
+-------------
+
+The mended top synthesizes to 17,242 cells of its own against release
+1.1's 17,361 (``make phase-step-synth``). Its registers differ from release
+1.1's by exactly the four step registers, which Yosys maps as
+
+::
+
+  DIFFERENCE added DFFHQNx1_ASAP7_75t_L capture.phase_step[0]$_SDFF_PN1_
+  DIFFERENCE added DFFHQNx1_ASAP7_75t_L capture.phase_step[1]$_SDFF_PN0_
+  DIFFERENCE added DFFHQNx1_ASAP7_75t_L capture.phase_step[2]$_SDFF_PN0_
+  DIFFERENCE added DFFHQNx1_ASAP7_75t_L capture.phase_step[3]$_SDFF_PN1_
+
+with NAND2(QN of ``pair_step``, reset_n) on the bits that reset to 1 and
+NOR2(reset, QN of ``pair_step``) on the others. The other cell differences
+are ABC's restructuring of unchanged logic, which the ECO leaves alone.
+
+``eco/phase_step.tcl`` makes the same change in the routed database. It
+adds the four registers under the synthesized names, on the first phase
+registers' gated clock and scan enable, and feeds them with the same two
+gates and an inverter of the compute reset, taken from the nearest branch
+of the reset tree. It then walks each load of ``pair_step[3:0]``'s QN nets
+to the registers that its logic reaches: a load whose cone ends only in
+correlator registers moves to the step register's QN net, and a buffer or
+inverter whose cone reaches both sides is copied, the copy taking the
+correlator's loads below it. Each step register joins its first phase
+register's scan chain ahead of it. The new cells are legalized with every
+other cell locked, after the fill within 4 um of them is removed, and the
+changed nets and the nets whose M1 or M2 wires cross a new cell are routed
+again.
+
+A trial of the stage up to placement and timing on release 1.0's top, which
+has the same capture unit and correlator, gave the same moves as the run
+below.
+
+Run phase-step-1, inside make-signoff-13
+----------------------------------------
+
+The stage ran inside ``make signoff`` (part phase-step, 14 threads) on the
+changed top that the same run had just rebuilt and checked against release
+1.1's hashes::
+
+  ECO 9 correlator loads moved to the step registers, 3 buffers or inverters copied
+  ECO compute reset taken from _00000__tree0_38_net
+  ECO 2706 filler and decap cells removed
+  ECO 12 new cells legalized at most 2.0 um from their places
+  ECO placed func: worst setup 214.6 ps at capture.first_phase\[1\]$_SDFF_PN0_/D, worst hold 16.3 ps at capture.phase_step\[0\]$_SDFF_PN1_/SI
+  ECO 12 cells added in all, 0 of them hold buffers
+  ECO 31 nets changed or added, 36 more cross the new cells
+  ECO routed func: worst setup 271.7 ps at capture.first_phase\[1\]$_SDFF_PN0_/D, worst hold 14.4 ps at capture.phase_step\[0\]$_SDFF_PN1_/SI
+  ECO routed shift: worst setup 9382.7 ps at capture.first_phase\[1\]$_SDFF_PN0_/D, worst hold 14.4 ps at capture.phase_step\[0\]$_SDFF_PN1_/SI
+
+The 28 timed endpoints are the step and first phase registers' data and
+scan inputs and the correlator registers that the moved loads reach. No
+endpoint came under the 10 ps hold margin, so no hold buffer was added. The
+detailed route converged in four passes (210, 8, 3, 0 violations) and took
+1,705 s of the stage's 1,757 s, at 28 GB at the peak. The four step
+registers went to chain 17, which is now 1,177 flops long (1,173 in
+release 1.1).
+
+.. image:: roach_tsc/phase_step_region.png
+   :alt: The phase step ECO region: the four step registers (blue), the eight logic cells (red) and the 67 rerouted nets' wires by layer, over the old cells (run make-signoff-13)

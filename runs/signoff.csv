@@ -49,3 +49,22 @@ roach_tsc-lane-hold,setup_slack_ns,0.005117
 roach_tsc-lane-hold,synth_cells,17361
 roach_tsc-lane-hold,timed_endpoints,22806
 roach_tsc-lane-hold,wire_length_um,437150
+roach_tsc-phase-step,bench_correlation_cycles,1024
+roach_tsc-phase-step,bench_cycles,17693
+roach_tsc-phase-step,bench_latency_cycles,12
+roach_tsc-phase-step,bench_power_window_end_ns,9377
+roach_tsc-phase-step,bench_power_window_start_ns,1005
+roach_tsc-phase-step,bench_samples_per_cycle,16
+roach_tsc-phase-step,cell_area_um2,3905.84
+roach_tsc-phase-step,core_area_um2,174242
+roach_tsc-phase-step,die_area_um2,181961
+roach_tsc-phase-step,excepted_endpoints,15790
+roach_tsc-phase-step,exceptions,20
+roach_tsc-phase-step,hold_slack_ns,0.006292
+roach_tsc-phase-step,max_delays_ns,28.934
+roach_tsc-phase-step,period_ns,0.889
+roach_tsc-phase-step,power_mw,255.17
+roach_tsc-phase-step,setup_slack_ns,0.004279
+roach_tsc-phase-step,synth_cells,17242
+roach_tsc-phase-step,timed_endpoints,22826
+roach_tsc-phase-step,wire_length_um,437240

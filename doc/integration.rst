@@ -12,10 +12,10 @@ run named in the README.
 Release 1.1 (see the README) is release 1.0's top with change 1, the lane
 hold, made as an ECO: the same tiles, SRAMs, pins, outline and power grid,
 with 130 cells added in the west band. Change 3 mends the correlator's phase
-step on release 1.1's changed top, again as an ECO, and becomes release
-1.1.1 once its release run has been made (see the README). It changes no
-pin, register or ID value, and what it changes for integration is given
-below.
+step on release 1.1's changed top, again as an ECO, as release 1.1.1
+(run make-signoff-13, see the README). Integrate release 1.1.1's mended
+top. It changes no pin, register or ID value, and what it changes for
+integration is given below.
 
 The register map is the Roach-TSC interface document as the phase step
 patch leaves it (``make phase-step-src`` writes it to
@@ -63,9 +63,10 @@ File (under build/views/roach_tsc)  Contents
                                     registers written out
 ==================================  ==========================================
 
-``make lane-hold-views`` writes the same set for release 1.1's changed top
-into ``build/views_lane_hold/roach_tsc``, which is the set to integrate from
-release 1.1 on. ``build/views/farrow_tile`` holds the same set for the tile. ASAP7 has one
+``make phase-step-views`` writes the same set for release 1.1.1's mended
+top into ``build/views_phase_step/roach_tsc``, which is the set to
+integrate, and ``make lane-hold-views`` writes release 1.1's into
+``build/views_lane_hold/roach_tsc``. ``build/views/farrow_tile`` holds the same set for the tile. ASAP7 has one
 set of extraction rules, so one SPEF serves all three corners. The Liberty
 views are of the functional mode and carry no OCV derate. The block's SDC
 derates cells and nets by 5% (10% on the SRAMs), which costs 33 to 38 ps at
@@ -301,9 +302,9 @@ Known weaknesses
 ===========================================  ==========================================
 Weakness                                     Figure and run
 ===========================================  ==========================================
-Thin timing margins                          top setup +5.1 ps at SS and hold +6.3 ps
+Thin timing margins                          top setup +4.3 ps at SS and hold +6.3 ps
                                              at FF, tile setup +3.0 ps at SS
-                                             (make-signoff-9)
+                                             (make-signoff-13)
 IR drop at the tiles                         the top's worst nodes are the tiles' own,
                                              2.27% of a 2.5% share on VDD
                                              (make-signoff-9)
@@ -355,5 +356,15 @@ Mask registers' clock                        five pad buffers in series ahead of
 DRC of the ECO region                        sign-off's draws are not aimed at the 130
                                              new cells; the default draw and seeds 2
                                              and 3 passed on the released layout
-                                             (make-signoff-11)
+                                             (make-signoff-11). The default draw of
+                                             make-signoff-13 covers all 12 cells of
+                                             the phase step ECO
+ID of release 1.1.1                          reads 0x54530115 as release 1.1 does, so
+                                             software cannot tell the mended top
+                                             from release 1.1's changed top by ID
+Stopped update with a waiting write          the documents do not say in which cycle
+                                             a DELAY, COEF, LMS_HOLD or CMD swap write
+                                             that waits on an update is performed
+                                             when that update is stopped and issues
+                                             no swap
 ===========================================  ==========================================

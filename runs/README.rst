@@ -499,3 +499,23 @@ are given once global and detailed routing have run.
      - 0 routing violations; drc 0 beyond the stock rules in three draws, lvs pass
      - 18,315 cells resized, 16,803 nets rerouted
      - ``power_recovery.rst``
+   * - phase-step-trial
+     - roach_tsc (release 1.0's)
+     - ``eco/phase_step.tcl`` cut before the route, on make-signoff-13's rebuild of release 1.0's top (the same capture unit and correlator): 9 correlator loads moved, 3 buffers or inverters copied, 12 cells legalized at most 2.0 um away; worst hold on the changed endpoints +16.3 ps at placement
+     - +214.6 on the changed endpoints (placement estimates)
+     - not run
+     - +16.3 on the changed endpoints
+     - not run
+     - not run
+     - 12 cells added
+     - ``phase_step.rst``
+   * - make-signoff-13
+     - tile and the mended top
+     - ``make signoff`` with ``--record`` on a clone of commit b24212d beside the shared lock, build folder begun empty and releases 1.0 and 1.1 built in it first by ``make tile``, ``make top``, ``make lane-hold`` at caf6749 (same stage inputs); 4,827 s, every part passed: all nine released layouts equal their hashes, the phase step ECO (run phase-step-1, 1,757 s, detailed route 210, 8, 3, 0 violations), SIGNOFF PASS at the tile (28 checks) and the mended top (30 checks), lock compared; netlist simulations, layout checks and views pass; the release 1.1.1 run
+     - +4.3 (extracted; release 1.1 +5.1)
+     - 0
+     - +17.0 (FF +6.3)
+     - 0
+     - 0 routing violations; drc 0 beyond the stock rules (all 12 new cells in the draw) and lvs pass
+     - mended top 29,410 cells, 437 mm of wire; 12 cells added, 69 nets rerouted
+     - ``release.rst``, ``phase_step.rst``

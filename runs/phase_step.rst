@@ -137,3 +137,71 @@ release 1.1).
 
 .. image:: roach_tsc/phase_step_region.png
    :alt: The phase step ECO region: the four step registers (blue), the eight logic cells (red) and the 67 rerouted nets' wires by layer, over the old cells (run make-signoff-13)
+
+Sign-off gave SIGNOFF PASS with 30 checks on the mended top (``make
+phase-step-signoff``, part of make-signoff-13, lock compared). equiv and rtl
+proved the mended top equal to the synthesized mended netlist and to the
+patched RTL, frozen passed with the four step registers as the only
+clock-tree additions, and goals measured the change::
+
+  PASS  frozen       7 of 7 items passed, 172 s
+          note: clock_tree: frozen.except allows 4 changes
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS roach_tsc-phase-step: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The goals were set before the run (at most 40 cells added and 400 nets
+rerouted). The run added 12 cells, removed, resized and moved none, and
+rerouted 69 nets, 2 more than the 67 whose wires the stage destroyed.
+
+=================================  ==================  ===================
+Figure                             release 1.1         mended top
+=================================  ==================  ===================
+setup func SS, TT, FF              +5.1, +163.1,       +4.3, +163.5,
+                                   +232.9 ps           +232.0 ps
+setup shift SS                     +7.19 ns            +7.19 ns
+hold SS, TT, FF (both modes)       +17.0, +11.2,       +17.0, +11.2,
+                                   +6.3 ps             +6.3 ps
+insertion at SS, skew at SS        562.0, 35.0 ps      562.0, 35.0 ps
+port registers (SS, FF)            20.3, 14.6 ps       20.3, 14.6 ps
+sign-off's port skew               27.8 ps             27.8 ps
+IR drop top VDD, VSS               2.27%, 2.12%        2.27%, 2.12%
+power (TT, workload)               255.17 mW           255.17 mW
+placed cells of the top            29,398              29,410
+registers of the top               3,582 scan flops    3,586 scan flops
+chain 17                           1,173 flops         1,177 flops
+DRC (372 of 1,860 windows), LVS    0, clean            0, clean
+=================================  ==================  ===================
+
+The release 1.1 column is run make-signoff-11, and its setup slack at SS
+was timed again on make-signoff-13's rebuild of the same layout (``signoff
+run signoff/roach_tsc_lane_hold.toml --only parasitics,slack``): +5.1 ps on
+the same path, ``cap_a[3]`` to ``capture.remainder[0]``. None of that path's
+cells or nets was rerouted. The inverter after ``cap_a[3]`` now drives 7.18
+fF instead of 7.06 fF, coupling from rerouted wires beside its net, which
+adds 0.6 of the 0.8 ps.
+
+The netlist simulations passed on the mended top: 20 chains shift with 0
+errors, the reset leaves no control output unknown, and the latency is 12
+cycles on every lane. Flat timing, the clock check, SLVT share (top 3.79%),
+outline, bank slices, summed IR drop and the views' check passed.
+
+Sign-off's DRC draw covers 372 of the 1,860 windows and was not aimed at
+the ECO region, yet ``make phase-step-drc-windows`` finds every added cell
+in it::
+
+  WINDOWS change 3 in draw roach_tsc_phase_step: 12 of 12 changed cells in 6 of 372 windows (window3, window7, window9, window15, window30, window43)
+  WINDOWS PASS: change 3: 12 of 12 changed cells lie in a window of the 1 draw
+
+What was not checked
+--------------------
+
+- The rerouted wires outside those six windows were not judged by DRC
+  beyond the router's own check (0 violations).
+
+- The phase run does not cover a pass after a capture that was stopped after
+  its selection ended, where CAP_FIRST_J names the stopped capture, nor TAPS
+  3.
+- ID still reads 0x54530115, so software cannot tell the mended top from
+  release 1.1's by ID.
+- The ten bench runs take about 60 s together, over the 40 s that the bench
+  check advises for gate simulation and mutants.

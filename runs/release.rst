@@ -13,9 +13,42 @@ top, each with its sign-off, netlist simulations, layout checks and views),
 and ``make release-check`` compares the rebuilt layouts (database, GDS and
 DEF of the tile, release 1.0's top and release 1.1's changed top) with the
 SHA-256 figures of make-signoff-11 in ``runs/release_hashes.sha256``. The
-power recovery starts from these databases, so release 1.2's ``make
-signoff`` runs the same comparison before its recovery stages and stops
-there when a layout differs.
+phase step ECO starts from release 1.1's changed top, so release 1.1.1's
+``make signoff`` runs the same comparison before the ECO and stops there
+when a layout differs.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 of Roach-TSC is commit b24212d: release 1.0's tile, and the
+mended top, which is release 1.1's changed top with change 3 (the
+correlator phase step) made as an ECO. Run make-signoff-13 built it on
+2026-12-28 in a clone of that commit placed beside the shared lock. Its
+build folder began empty, and ``make tile``, ``make top`` and ``make
+lane-hold`` first built releases 1.0 and 1.1 in it at commit caf6749 (6,567
+and 2,374 s), whose stage inputs equal b24212d's. ``make signoff
+SIGNOFF_RECORD=--record`` at b24212d then found those stages up to date by
+their content stamps and ran the rest in 4,827 s, and every part passed:
+
+========================  =======  ==========================================================
+Part                      Time, s  Result
+========================  =======  ==========================================================
+tile, release check       1        up to date, tile ODB, GDS and DEF equal their hashes
+tile-signoff              308      SIGNOFF PASS, 28 checks, lock compared
+top, lane-hold            5        up to date
+release-check             0        all nine released layouts equal their hashes
+phase-step-synth          29       the four step registers added, nothing removed
+phase-step                1,804    ECO of 12 cells, 0 routing violations, GDS, pictures
+phase-step-sim-checks     473      scan shift through 20 chains, four-state reset, latency 12
+phase-step-signoff        2,353    SIGNOFF PASS, 30 checks, lock compared
+phase-step-views          265      views written, 17 arcs within 5 ps
+phase-step-layout-checks  327      flat timing, clock, SLVT, outline, banks, IR
+========================  =======  ==========================================================
+
+The last two ran side by side after the sign-off, which ran beside the
+netlist simulations.
+
+RELEASE_BARS
 
 Release 1.1
 -----------

@@ -20,81 +20,96 @@ timing, resets, test, power and known weaknesses) are in
 
 Release 1.1 is commit 24617bc: release 1.0's tile and top, and the changed
 top, which carries change 1, the lane hold (LMS_HOLD at 0x0030, ID revision
-1), made as an ECO on release 1.0's top. The changed top is the block to
-integrate; its views come from `make lane-hold-views`. Run make-signoff-11,
-`make signoff` with `SIGNOFF_RECORD=--record` on a clean clone of that
-commit beside the shared lock, from an empty build folder, built all three
-in 15,526 s: the tile, release 1.0's top and the changed top each give
-SIGNOFF PASS with the lock compared, and every own script passes on each.
-Release 1.0's databases came out byte for byte as in make-signoff-9, so
-release 1.0 (commit cf28fd4) still builds from this checkout. `signoff run
---release` on the changed top gives SIGNOFF PASS (31 checks, the record
-check among them). Two further DRC draws on the changed top's GDS (seeds 2
-and 3) show 0 violations. No row of `signoff/pending` names release 1.1's
-configurations (`runs/release.rst`).
+1), made as an ECO on release 1.0's top. Run make-signoff-11 built and
+signed it off from an empty build folder (`runs/release.rst`).
 
-The change is the patch `eco/lane_hold.patch` (RTL, model, testbench and
-specification), which `make lane-hold-src` applies to a copy of the
-sources; the ECO stage is `make lane-hold` and the changed top's sign-off
-configuration `signoff/roach_tsc_lane_hold.toml`, which adds a frozen
-table against release 1.0's final top and goals on the change's size. It
-added 130 cells, removed, resized and moved none, and rerouted 932 nets
-(`runs/lane_hold.rst`). The commits after 24617bc change records, documents
-and this README. The margins are thin (top setup +5.1 ps at SS, hold
+Change 3 mends the correlator's phase step, as an ECO on release 1.1's
+changed top. A pass now takes its phases from the capture that CAP_FIRST_J
+names, with n_first 0 and A K 25 until the first selection after a compute
+reset ends, where release 1.1 took the step from the capture unit's running
+product. The mended top is the block to integrate, as release 1.1.1; its
+views come from `make phase-step-views`. The change is the patch
+`eco/phase_step.patch` (RTL, model, testbench, specification and
+interface), which `make phase-step-src` applies to a copy of the lane hold
+sources; the ECO stage is `make phase-step`, and the mended top's sign-off
+configuration `signoff/roach_tsc_phase_step.toml` adds a frozen table
+against release 1.1's changed top and goals on the change's size. The
+interface and specification in that copy also close ten gaps that a reader
+had to guess: the start edge S, "later" across the count's wrap, the phases
+of a pass, a stopped update, PASS_CYCLES after a stopped pass, STATUS bits
+5 and 6, when LMS_STEP and LMS_THRESH writes take effect, writes and CMD
+swap during the last update of a loop, the staging register, and stopping
+`fab_clk` alone.
+
+Release 1.1.1 is commit b24212d. Run make-signoff-13, `make signoff` with
+`SIGNOFF_RECORD=--record` on a clone of that commit beside the shared
+lock, whose build folder began empty, built and signed it off in 4,827 s
+with every part passed. Releases 1.0 and 1.1 were first built in the same
+folder by `make tile`, `make top` and `make lane-hold` at commit caf6749,
+whose stage inputs are those of b24212d, and `make signoff` took those
+stages as up to date by their content stamps. All nine released layouts
+(the tile's, release 1.0's top's and the changed top's ODB, GDS and DEF)
+came out byte for byte as their hashes in `runs/release_hashes.sha256`,
+so releases 1.0 and 1.1 still build from this checkout. The tile gives
+SIGNOFF PASS (28 checks) and the mended top SIGNOFF PASS (30 checks,
+frozen, goals, equiv and rtl among them), with the lock compared in each,
+and the netlist simulations, layout checks and views pass on the mended
+top. The ECO added 12 cells (four registers, eight logic cells), removed,
+resized and moved none, and rerouted 69 nets (`runs/phase_step.rst`). The
+worst setup slack at SS fell from +5.1 to +4.3 ps on the same path as in
+release 1.1 (``cap_a[3]`` to the divider's remainder), whose cells and
+nets the ECO left as they were: the inverter after ``cap_a[3]`` drives
+0.12 fF more (7.06 to 7.18 fF, coupling from rerouted wires beside its
+net), which takes 0.6 of the 0.8 ps. The
+commits after b24212d change records, documents and this README.
+RELEASE_SENTENCE The margins stay thin (top setup +4.3 ps at SS, hold
 +6.3 ps at FF; tile setup +3.0 ps), and the SRAM figures are estimates
 from a typical-only model: the integration notes list these and the other
 known weaknesses.
 
-Change 2, the power recovery that is to become release 1.2, is under way
-and not released. Its stages (`make power-tile`, `make power-top`), the
-breakdown of release 1.1's power (`make power-breakdown`) and the attempts
-are in `runs/power_recovery.rst`. Both power targets stay listed after
-three attempts each. The tile's best (run power-tile-3, 10.970 mW; 10.973
-mW in run power-tile-4 through make) passes every sign-off check of its
-configuration (`signoff/farrow_tile_power.toml`) but the power goal and
-the record, against the 10.65 mW target (release 1.1: 11.835 mW), since
-the cells left at their released drive stand on paths that the setup floor
-has reached. The top (runs power-top-3 to power-top-5, 239.80 to 239.85
-mW against 234.6 mW; release 1.1: 255.17 mW) passes 28 sign-off checks
-(DRC, LVS, routing, macros, frozen, slack among them) and leaves levels,
-goals and record open; its own logic is 15.02 mW against 14.85 mW. In
-runs power-top-4 and power-top-5, through make, the worst setup and hold
-slack of every mode and corner of both levels stays at or above release
-1.1's less 1 ps (`make power-slack-margins`), the clock arrivals within
-0.4 ps of release 1.1's, and flat timing passes; power-top-5 and
-power-tile-4 also pass DRC in two further draws. These misses are listed in
-`signoff/pending`. `make signoff` now builds release 1.2 (not yet run in
-full from an empty build folder); `make signoff-release-1-1` runs release
-1.1's sign-off as make-signoff-11 did.
+Change 2, the power recovery that was to become release 1.2, is deferred.
+Its stages start from release 1.1's changed top, not from the mended one,
+so they are out of `make signoff` and CI; their targets (`make
+power-tile`, `make power-top` and the rest below) last ran through make at
+commit caf6749, and the attempts are in `runs/power_recovery.rst`. Its
+rows in `signoff/pending` belong to the power configurations
+(`signoff/farrow_tile_power.toml`, `signoff/roach_tsc_power.toml`), which
+this release does not run. `make signoff-release-1-1` runs release 1.1's
+sign-off as make-signoff-11 did.
 
-| Target | Specification | Run make-signoff-11 (release 1.1) | State |
+| Target | Specification | Run make-signoff-13 (release 1.1.1) | State |
 |---|---|---|---|
 | Samples per cycle | 16 | 16 | closed |
-| Latency, every lane | at most 17, equal | 12 on every lane (RTL and final netlists of both tops) | closed |
+| Latency, every lane | at most 17, equal | 12 on every lane (RTL and the mended top's final netlist) | closed |
 | Correlation pass | 1,024 cycles | 1,024 | closed |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock compared) | closed |
+| Pass phases | the phase of the capture that CAP_FIRST_J names, reset values until the first selection | top bench `+test=phase` passes on RTL, synthesized and final netlists (fails with 73 errors on release 1.1's RTL); model 87 tests | closed |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock compared) | closed |
 | Tile setup and hold | 0 or more | setup +3.0 ps (SS), +100.8 (TT), +151.9 (FF); hold +30.3 (SS), +16.4 (TT), +8.4 ps (FF) | closed |
-| Top sign-off | SIGNOFF PASS | release 1.0's top SIGNOFF PASS, 29 checks; changed top SIGNOFF PASS, 30 checks (frozen and goals among them), with `--release` 31; lock compared in each | closed |
-| Lane hold function | the change's tests | model 81 tests, sequencer bench, top bench `+test=hold` (9 runs in all) on RTL, synthesized and final netlists | closed |
-| Size of the change | at most 135 cells added, 0 removed, resized or moved, 1,100 nets rerouted | 130 added; 0 removed, 0 resized, 0 moved; 932 nets rerouted | closed |
-| Top setup and hold | 0 or more | both tops: setup func +5.1 ps (SS), +163.1 (TT), +232.9 (FF), shift +7.19 ns; hold +17.0 (SS), +11.2 (TT), +6.3 ps (FF) in both modes (changed top; release 1.0's within 0.2 ps) | closed |
-| Flat timing of the hierarchy | 0 or more | both tops: func setup +5.1 ps (SS), hold +6.3 ps (FF); shift hold +6.3 ps (FF) | closed |
-| DRC, LVS | clean | tile 0 violations, LVS clean; both tops 0 beyond the stock rules on 372 of 1,860 windows, the changed top also on two further draws, LVS clean (metal traced to the cells' pins, no ASAP7 device deck) | closed |
-| IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.25% and 0.23%, both tops 2.27% and 2.12%, summed 2.52% (VDD) and 2.34% (VSS), on the sustained workload | closed |
-| Power (TT, workload) | none | tile 11.8 mW, both tops 255.2 mW (SRAMs and their 3 mW are estimates) | figure |
-| Insertion delay at SS | at most 595 ps, latest tile register without derate | both tops 562.0 ps (590.1 ps with the 5% late derate) | closed |
-| Skew over all tiles' registers | at most 100 ps | both tops 35.0 ps (SS), 24.2 (TT), 19.1 (FF) | closed |
-| Port registers of both levels | within 30 ps of their mean, SS and FF | 20.3 ps (SS), 14.5 ps (FF); changed top 20.3, 14.6 ps | closed |
-| Sign-off's port skew | at most 44.45 ps | 27.6 ps; changed top 27.8 ps | closed |
-| Scan shift | every chain | 20 chains at the top and 1 in the tile, 0 errors on the final netlists of both tops (the changed top's chain 17 1,173 flops) | closed |
+| Top sign-off | SIGNOFF PASS | mended top SIGNOFF PASS, 30 checks (frozen and goals among them), lock compared | closed |
+| Size of the change | at most 40 cells added, 0 removed, resized or moved, 400 nets rerouted | 12 added; 0 removed, 0 resized, 0 moved; 69 nets rerouted | closed |
+| Top setup and hold | 0 or more | setup func +4.3 ps (SS), +163.5 (TT), +232.0 (FF), shift +7.19 ns; hold +17.0 (SS), +11.2 (TT), +6.3 ps (FF) in both modes | closed |
+| Flat timing of the hierarchy | 0 or more | func setup +4.3 ps (SS), hold +6.3 ps (FF); shift hold +6.3 ps (FF) | closed |
+| DRC, LVS | clean | tile 0 violations, LVS clean; mended top 0 beyond the stock rules on 372 of 1,860 windows, LVS clean (metal traced to the cells' pins, no ASAP7 device deck) | closed |
+| IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.25% and 0.23%, top 2.27% and 2.12%, summed 2.52% (VDD) and 2.34% (VSS), on the sustained workload | closed |
+| Power (TT, workload) | none | tile 11.8 mW, top 255.2 mW (SRAMs and their 3 mW are estimates) | figure |
+| Insertion delay at SS | at most 595 ps, latest tile register without derate | 562.0 ps (590.1 ps with the 5% late derate) | closed |
+| Skew over all tiles' registers | at most 100 ps | 35.0 ps (SS), 24.2 (TT), 19.1 (FF) | closed |
+| Port registers of both levels | within 30 ps of their mean, SS and FF | 20.3 ps (SS), 14.6 ps (FF) | closed |
+| Sign-off's port skew | at most 44.45 ps | 27.8 ps | closed |
+| Scan shift | every chain | 20 chains at the top and 1 in the tile, 0 errors on the mended top's final netlist (chain 17 1,177 flops, 1,173 in release 1.1) | closed |
 | Starting utilization | tile 58%, top 52% | 58.0%, 52.3% | closed |
 | Outline | tile 5,160 um2, top 182,000 um2 | tile 51.084 x 100.98 um (5,158.5 um2), top 597.456 x 304.56 um (181,961 um2) | closed |
 | Slice displacement | at most 1.5 um per bank | 0.0 um | closed |
-| Coverage | 90% of lines and branches | tile 100% and 100%, both tops 99.8% and 99.5% | closed |
-| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, both tops 93% and 95% | closed |
-| SLVT share | at most 35% | tile 8.45%, top 3.81%, whole block 8.13% of 420,916 cells; changed top 3.79%, whole block 8.13% of 421,046 | closed |
-| Hand-off views | every view of both levels | `make views` and `make lane-hold-views`; each top's Liberty within 4.5 ps of its routed timing on 17 port arcs at SS and FF (5 ps allowed) | closed |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.5% | closed |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 100%, top 93% and 95% | closed |
+| SLVT share | at most 35% | tile 8.45%, top 3.79%, whole block 8.13% of 421,058 cells | closed |
+| Hand-off views | every view of both levels | `make phase-step-views`; the top's Liberty within 5 ps of its routed timing on 17 port arcs at SS and FF | closed |
 | Hold ECO stage | converges on the routed top | 46 buffers routed to 0 violations on make-signoff-8's top, sign-off's drc, lvs, routing, slack and clocks pass on the result (run top-eco-3); out of the chain | closed |
+
+Release 1.1's figures (run make-signoff-11) are those of the rows above
+but for the top's setup slack at SS (+5.1 ps), the change's size (130
+cells added, 932 nets rerouted, against 135 and 1,100), its chain 17
+(1,173 flops) and the pass phases, which release 1.1 missed.
 
 RTL freeze is declared: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.

@@ -48,7 +48,13 @@ phase-step-layout-checks  327      flat timing, clock, SLVT, outline, banks, IR
 The last two ran side by side after the sign-off, which ran beside the
 netlist simulations.
 
-RELEASE_BARS
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/roach_tsc_phase_step.toml --release`` on make-signoff-13's
+mended top and its records gave SIGNOFF PASS with 31 checks (record 21 of 21,
+levels, goals, drc and mutants among them). No row of ``signoff/pending``
+names release 1.1.1's configuration.
 
 Release 1.1
 -----------

@@ -62,7 +62,7 @@ nets the ECO left as they were: the inverter after ``cap_a[3]`` drives
 0.12 fF more (7.06 to 7.18 fF, coupling from rerouted wires beside its
 net), which takes 0.6 of the 0.8 ps. The
 commits after b24212d change records, documents and this README.
-RELEASE_SENTENCE The margins stay thin (top setup +4.3 ps at SS, hold
+`signoff run --release` on the mended top gives SIGNOFF PASS (31 checks, the record check among them). The margins stay thin (top setup +4.3 ps at SS, hold
 +6.3 ps at FF; tile setup +3.0 ps), and the SRAM figures are estimates
 from a typical-only model: the integration notes list these and the other
 known weaknesses.
